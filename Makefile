@@ -46,7 +46,7 @@ hough_part-place: hough_part-detailplace
 
 .PHONY: hough_part-cts hough_part-grt hough_part-route hough_part-final
 hough_part-cts: hough_part-place
-	$(STAGE) hough_part cts cts "$(PART)/3_place.odb $(PART)/3_place.sdc" \
+	$(STAGE) hough_part cts cts "$(PART)/3_place.odb $(PART)/3_place.sdc flow/clock_sinks.tcl flow/clock_trunk.tcl" \
 	  "$(PART)/4_cts.odb $(PART)/4_cts.sdc" \
 	  do-4_1_cts do-4_cts
 
@@ -72,13 +72,13 @@ hough_part-clock-trunk: hough_part-route
 # partition abstract for the top, one timing view per corner
 PART_VIEWS = build/hough_part/views
 .PHONY: hough_part-abstract
-hough_part-abstract: hough_part-place
-	$(STAGE) hough_part abstract place "$(PART)/3_place.odb $(PART)/3_place.sdc flow/abstract.tcl" \
+hough_part-abstract: hough_part-final
+	$(STAGE) hough_part abstract final "$(PART)/6_final.odb $(PART)/6_final.sdc flow/abstract.tcl" \
 	  "$(PART_VIEWS)/hough_part.lef $(PART_VIEWS)/hough_part_slow.lib $(PART_VIEWS)/hough_part_typ.lib $(PART_VIEWS)/hough_part_fast.lib" \
 	  abstract-views
 
 # top
-.PHONY: ebsd_hough-synth ebsd_hough-floorplan ebsd_hough-globalplace ebsd_hough-place
+.PHONY: ebsd_hough-synth ebsd_hough-floorplan ebsd_hough-globalplace ebsd_hough-detailplace ebsd_hough-place
 ebsd_hough-synth: hough_part-abstract
 	$(STAGE) ebsd_hough synth synth "" \
 	  "$(TOP)/1_2_yosys.v $(TOP)/1_synth.odb $(TOP)/1_synth.sdc" \
@@ -94,10 +94,36 @@ ebsd_hough-globalplace: ebsd_hough-floorplan
 	  "$(TOP)/3_3_place_gp.odb" \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-ebsd_hough-place: ebsd_hough-globalplace
+ebsd_hough-detailplace: ebsd_hough-globalplace
 	$(STAGE) ebsd_hough place place "$(TOP)/3_3_place_gp.odb $(TOP)/2_floorplan.sdc" \
-	  "$(TOP)/3_place.odb $(TOP)/3_place.sdc" \
-	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	  "$(TOP)/3_5_place_dp.odb $(TOP)/3_place.sdc" \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+
+ebsd_hough-place: ebsd_hough-detailplace
+	$(STAGE) ebsd_hough scan place "$(TOP)/3_5_place_dp.odb flow/ebsd_hough/scan_chains.tcl" \
+	  "$(TOP)/3_place.odb" \
+	  scan-chains
+
+.PHONY: ebsd_hough-cts ebsd_hough-grt ebsd_hough-route ebsd_hough-final
+ebsd_hough-cts: ebsd_hough-place
+	$(STAGE) ebsd_hough cts cts "$(TOP)/3_place.odb $(TOP)/3_place.sdc flow/clock_sinks.tcl flow/clock_trunk.tcl" \
+	  "$(TOP)/4_cts.odb $(TOP)/4_cts.sdc" \
+	  do-4_1_cts do-4_cts
+
+ebsd_hough-grt: ebsd_hough-cts
+	$(STAGE) ebsd_hough grt grt "$(TOP)/4_cts.odb $(TOP)/4_cts.sdc" \
+	  "$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc" \
+	  do-5_1_grt
+
+ebsd_hough-route: ebsd_hough-grt
+	$(STAGE) ebsd_hough route route "$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc" \
+	  "$(TOP)/5_route.odb $(TOP)/5_route.sdc" \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+ebsd_hough-final: ebsd_hough-route
+	$(STAGE) ebsd_hough final final "$(TOP)/5_route.odb $(TOP)/5_route.sdc $(PART)/6_final.gds" \
+	  "$(TOP)/6_final.odb $(TOP)/6_final.gds" \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # CI: the top's netlist before any partition is placed; without the
 # partition's LEF it stops short of a database
@@ -107,9 +133,10 @@ ebsd_hough-synth-ci:
 	  "$(TOP_CI)/1_2_yosys.v" \
 	  do-yosys-canonicalize do-yosys
 
-.PHONY: synth place
+.PHONY: synth place final
 synth: hough_part-synth ebsd_hough-synth
 place: hough_part-place ebsd_hough-place
+final: hough_part-final ebsd_hough-final
 
 # placed timing at the slow corner
 .PHONY: hough_part-timing ebsd_hough-timing

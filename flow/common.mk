@@ -49,6 +49,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 
+# Repair leaves room under the slew and capacitance limits: the routed
+# partition's extraction put four nets 0.15 to 0.44 ns over the 1.2 ns slew
+# limit and one SRAM output 3 fF over its 64 fF that global routing's
+# estimate had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # settings as the stages see them, for the stage fingerprints
 .PHONY: stage-variables
 stage-variables:
@@ -83,12 +90,14 @@ scan-chains:
 # clock trunk wire by layer and width on the routed database
 .PHONY: clock-trunk-report
 clock-trunk-report:
-	ODB=$(RESULTS_DIR)/5_route.odb $(OPENROAD_EXE) -no_init -threads 1 -exit -python scripts/clock_trunk_report.py \
+	mkdir -p $(REPORTS_DIR)
+	$(OPENROAD_EXE) -no_init -threads 1 -exit -python scripts/clock_trunk_report.py $(RESULTS_DIR)/5_route.odb \
 	  | tee $(REPORTS_DIR)/5_clock_trunk.rpt
 
-# abstract of the placed level, for its parent
+# abstract of the routed level, for its parent: one session a corner
+ABSTRACT_STAGE ?= 6_final
 abstract-views:
 	for corner in slow typ fast; do \
-	  env -u TEST_CONTROLS_FREE VIEW_CORNER=$$corner VIEWS_DIR=$(WORK_HOME)/views ODB=$(RESULTS_DIR)/3_place.odb \
+	  env -u TEST_CONTROLS_FREE VIEW_CORNER=$$corner VIEWS_DIR=$(WORK_HOME)/views ODB=$(RESULTS_DIR)/$(ABSTRACT_STAGE).odb \
 	    SDC=constraints/$(DESIGN_NAME).func.sdc $(OPENROAD_CMD) flow/abstract.tcl || exit 1; \
 	done

@@ -6,13 +6,14 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit -python
 # databases read; pass the routed 6_final.odb at sign-off
 UTILIZATION_ODB ?= $(CHECKS_PART)/3_place.odb
 HOLD_ODB ?= $(CHECKS_PART)/3_place.odb
+HOLD_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
 CHANNELS_ODB ?= $(CHECKS_TOP)/3_place.odb
 
 # These targets only read what the flow has written and never start it, so
 # a missing database fails the check instead of rebuilding the level.
 .PHONY: checks checks-fails
-checks: reset-xsim reset-xsim-rtl utilization hold-share partition-channels
-checks-fails: reset-xsim-fails utilization-fails hold-share-fails partition-channels-fails
+checks: reset-xsim reset-xsim-rtl utilization hold-share hold-share-top partition-channels
+checks-fails: reset-xsim-fails utilization-fails hold-share-fails partition-channels-fails clock-trunk-fails
 
 # four-state reset simulation
 .PHONY: reset-xsim reset-xsim-rtl reset-xsim-fails
@@ -51,9 +52,12 @@ utilization-fails:
 	grep 'utilization: FAIL, outside' $(CHECKS_BUILD)/utilization_fails.log
 
 # hold-repair share
-.PHONY: hold-share hold-share-fails
+.PHONY: hold-share hold-share-top hold-share-fails
 hold-share:
 	$(CHECKS_OPENROAD) scripts/hold_share.py $(HOLD_ODB)
+
+hold-share-top:
+	$(CHECKS_OPENROAD) scripts/hold_share.py $(HOLD_TOP_ODB)
 
 # a placed database holds no hold cells, so this reads the clock tree's
 hold-share-fails:
@@ -70,3 +74,23 @@ partition-channels-fails:
 	mkdir -p $(CHECKS_BUILD)
 	! $(CHECKS_OPENROAD) scripts/partition_channels.py $(CHANNELS_ODB) --limit 30 > $(CHECKS_BUILD)/channels_fails.log 2>&1
 	grep 'FAIL, above 30 um' $(CHECKS_BUILD)/channels_fails.log
+
+# clock trunk layers on both routed levels
+CLOCK_TRUNK_PART_ODB ?= $(CHECKS_PART)/6_final.odb
+CLOCK_TRUNK_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
+
+.PHONY: clock-trunk clock-trunk-part clock-trunk-top clock-trunk-fails
+clock-trunk: clock-trunk-part clock-trunk-top
+
+clock-trunk-part:
+	$(CHECKS_OPENROAD) scripts/clock_trunk_report.py $(CLOCK_TRUNK_PART_ODB)
+
+clock-trunk-top:
+	$(CHECKS_OPENROAD) scripts/clock_trunk_report.py $(CLOCK_TRUNK_TOP_ODB)
+
+# Raising the lowest trunk layer to Metal5 must reject the trunk's own
+# Metal4 wire, which stays whatever the routing below Metal4 looks like.
+clock-trunk-fails:
+	mkdir -p $(CHECKS_BUILD)
+	! $(CHECKS_OPENROAD) scripts/clock_trunk_report.py $(CLOCK_TRUNK_PART_ODB) --lowest Metal5 > $(CHECKS_BUILD)/clock_trunk_fails.log 2>&1
+	grep 'clock_trunk: FAIL, .* below Metal5 is not pin access' $(CHECKS_BUILD)/clock_trunk_fails.log

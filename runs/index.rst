@@ -77,9 +77,21 @@ built. Overflow and DRC count belong to routing, which has not been run.
      - 0
      - 52.4% utilization
      - `partition-first-route`_
+   * - 6
+     - ebsd_hough (RTL)
+     - after 469720a
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mutants-second-run`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
 .. _top-first-placement: top-first-placement.rst
 .. _bench-first-run: bench-first-run.rst
 .. _mutants-first-run: mutants-first-run.rst
+.. _mutants-second-run: mutants-second-run.rst

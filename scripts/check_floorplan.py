@@ -98,14 +98,18 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is None:
         continue
-    shapes = odb.dbWireShapeItr()
-    shapes.begin(wire)
-    shape = odb.dbShape()
-    while shapes.next(shape):
-        layer = shape.getTechLayer()
-        if layer is not None and layer.getName() not in SIGNAL_LAYERS:
-            fail(f"net {net.getName()} is routed on {layer.getName()}")
-            break
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    layers = set()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            if not item.shape.isVia() and item.layer is not None:
+                layers.add(item.layer.getName())
+    stray = sorted(layers - set(SIGNAL_LAYERS))
+    if stray:
+        fail(f"net {net.getName()} is routed on {stray[0]}")
 for term in block.getBTerms():
     if term.getSigType() in ("POWER", "GROUND"):
         continue

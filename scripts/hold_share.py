@@ -1,18 +1,23 @@
 import argparse
 import os
+import re
 import sys
 
 import odb
 
-PHYSICAL_ONLY_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP")
-PHYSICAL_ONLY_NAMES = ("sg13g2_fill", "sg13g2_decap")
+PHYSICAL_ONLY_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "CORE_ANTENNACELL")
+PHYSICAL_ONLY_NAMES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+# Hold repair names its buffers holdN inside the module of the pin it
+# repairs, so most of them carry a hierarchical prefix.
+HOLD_NAME = re.compile(r"(^|/)hold[0-9]+$")
 
 parser = argparse.ArgumentParser(
     prog="hold_share.py",
     description="Area of hold-repair cells over the standard-cell area of one level.",
-    epilog="A hold cell is an instance whose name starts with 'hold', which is how the flow's "
-    "hold repair names the buffers it inserts, or any instance of a delay cell (sg13g2_dlygate*), "
-    "wherever it came from. Standard-cell area leaves out fill, decap and tap cells. The limit is "
+    epilog="A hold cell is an instance whose leaf name is hold followed by a number, which is how "
+    "the flow's hold repair names the buffers it inserts, or any instance of a delay cell "
+    "(sg13g2_dlygate*), wherever it came from. Standard-cell area leaves out macros and fill, "
+    "decap, tap and antenna cells. The limit is "
     "the specification's 10%. Hold repair runs after the clock tree, so a placed database "
     "correctly reads 0.",
 )
@@ -48,7 +53,7 @@ for inst in block.getInsts():
         continue
     area = master.getWidth() * master.getHeight() / micron**2
     cell_area += area
-    if inst.getName().startswith("hold"):
+    if HOLD_NAME.search(inst.getName()):
         repair_area += area
         repair_cells += 1
     elif master.getName().startswith("sg13g2_dlygate"):
@@ -60,7 +65,7 @@ if cell_area <= 0:
 
 share = 100.0 * (repair_area + delay_area) / cell_area
 print(f"standard cells: {cell_area:.0f} um2")
-print(f"hold repair cells (name hold*): {repair_cells}, {repair_area:.0f} um2")
+print(f"hold repair cells (holdN): {repair_cells}, {repair_area:.0f} um2")
 print(f"other delay cells (sg13g2_dlygate*): {delay_cells}, {delay_area:.0f} um2")
 if repair_cells + delay_cells == 0:
     print("no hold cells: expected before hold repair, which follows the clock tree")

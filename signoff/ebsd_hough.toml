@@ -39,3 +39,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties the top's own scan outputs low"
+
+# the bench again, with checks bound to the clock gate cells and the 512x32 macros
+# the design's own bench may not reach inside the design, and the mutated netlist keeps
+# instance names only for kit cells and macros, so these checks run in a second bench
+[[extra_bench]]
+top = "ebsd_hough_tb"
+files = ["tb/port_checker.sv", "tb/ebsd_hough_tb.sv", "tb/clock_gate_checker.sv", "tb/bank_write_checker.sv"]
+plusargs = ["+test=wrap"]

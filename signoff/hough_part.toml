@@ -67,3 +67,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL declares the ports and ties scan_out low"
+
+# The partition's reset enters through its own two-stage synchronizer
+# (reset_sync); in scan the pin drives the resets through a test-mode mux.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer"

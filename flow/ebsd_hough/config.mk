@@ -16,6 +16,7 @@ HARDENED_LEFS = $(PARTITION_VIEWS)/hough_part.lef
 HARDENED_SLOW_LIBS = $(PARTITION_VIEWS)/hough_part_slow.lib
 HARDENED_TYP_LIBS = $(PARTITION_VIEWS)/hough_part_typ.lib
 HARDENED_FAST_LIBS = $(PARTITION_VIEWS)/hough_part_fast.lib
+HARDENED_GDS = build/hough_part/results/ihp-sg13g2/hough_part/base/6_final.gds
 endif
 include flow/common.mk
 
@@ -41,4 +42,18 @@ export PRE_IO_PLACEMENT_TCL = flow/ebsd_hough/pins.tcl
 export PLACE_DENSITY = 0.55
 
 # clock tree
+# The top's registers spread along 4.9 mm of corridor and arm. Buffers
+# every 100 um gave paths of 20 buffers and 4.2 to 5.2 ns of latency at
+# the slow corner; every 200 um gave 14 to 15 and 3.8 to 4.7 ns.
+export CTS_BUF_DISTANCE = 200
+export HOLD_SLACK_MARGIN = 0.1
+export PRE_CTS_TCL = flow/sram_clock_pins.tcl
 export POST_CTS_TCL = flow/ebsd_hough/clock.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
+# fill
+# Decap cells are left out of the row fill, which must stay clean once
+# the routing is in.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -24,13 +24,15 @@ export PLACE_DENSITY = 0.62
 
 # clock tree
 # Hold is repaired on estimated wires. Extraction of the routed partition
-# took up to 0.09 ns from the SRAM inputs' hold, so repair keeps 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.1
-export PRE_CTS_TCL = flow/hough_part/sram_clock_pins.tcl
+# took up to 0.09 ns from the SRAM inputs' hold, and with a margin of
+# 0.1 ns one SRAM input still missed by 0.007 ns at sign-off, so repair
+# keeps 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
+export PRE_CTS_TCL = flow/sram_clock_pins.tcl
 export POST_CTS_TCL = flow/hough_part/clock.tcl
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/hough_part/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # fill
 # Decap cells are left out of the row fill, which must stay clean once

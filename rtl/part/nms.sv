@@ -45,8 +45,8 @@ module nms (
   end
 
   // previous row and the cell just before, each with a survivor flag
-  logic [27:0] line_value [ROW_LENGTH];
-  logic        line_alive [ROW_LENGTH];
+  logic [ROW_LENGTH-1:0][27:0] line_value;
+  logic [ROW_LENGTH-1:0]       line_alive;
   logic [27:0] left_value;
   logic        left_alive;
 

@@ -36,7 +36,7 @@ The top has not been routed, the full `signoff run` has not been made on either 
 | Channels between partitions | <= 40 um | 39.7 um | floorplan |
 | Bench on RTL, 12 runs | pass | pass | `signoff run --only design,bench` |
 | RTL coverage, lines and branches | 90% | 99.9% and 99.4% | `signoff run --only coverage`, commit 09626ee |
-| Mutants | 85% all, 70% control | 86.7% (26 of 30) and 90% (18 of 20) | `signoff run --only mutants` |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30, of which the design's bench alone 25) and 90% (18 of 20) | `signoff run --only mutants`, with the checkers bound to kit cells |
 | Insertion delay and skew across the hierarchy, IR drop, DRC, LVS | see `signoff/*.limits.toml` | not run yet | |
 
 Figures that rest on an abstract of the placed partition with ideal clocks are estimates. The runs and their records are in
@@ -48,7 +48,7 @@ Figures that rest on an abstract of the placed partition with ideal clocks are e
 |---|---|
 | `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports, registers, arithmetic, resets), `design_review.rst`, `model.rst` |
 | `rtl/` | SystemVerilog: `common/` wrappers (clock gate, synchronizers), `part/` the partition, `top/` the top level |
-| `tb/` | the top-level bench and the partition bench |
+| `tb/` | the top-level bench, the checkers that a second bench binds to the clock gate cells and accumulator macros, and the partition bench |
 | `model/` | the bit-exact reference model and the pattern generator; `tests/cases/` are its generated cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the OpenROAD-flow-scripts configuration and hooks per level |
