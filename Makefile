@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 export FLOW_HOME NUM_CORES
 
 SHELL := /usr/bin/env bash

@@ -5,7 +5,9 @@
 # Runs the ORFS targets of one stage when the fingerprint of what the stage
 # reads has changed: its settings as ORFS exports them to the stage, the
 # content of every file those settings name, and the content of the
-# previous stage's results. File dates play no part.
+# previous stage's results. File dates play no part. Files of the level's
+# own build that a setting names (the final GDS, for one) are left out, so
+# that a later stage's results never make an earlier stage stale.
 set -euo pipefail
 
 level=$1
@@ -37,10 +39,13 @@ done
 fingerprint=$(
   {
     printf '%s\n' "$settings"
-    for word in $(printf '%s\n' "$settings" | cut -d= -f2- | tr ' ' '\n' | sort -u) $inputs; do
-      if [[ -f $word ]]; then
+    for word in $(printf '%s\n' "$settings" | cut -d= -f2- | tr ' ' '\n' | sort -u); do
+      if [[ -f $word && $word != build/$level/* ]]; then
         sha256sum "$word"
       fi
+    done
+    for word in $inputs; do
+      sha256sum "$word"
     done
   } | sha256sum | cut -d' ' -f1
 )
