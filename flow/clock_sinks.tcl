@@ -85,14 +85,18 @@ foreach sram [$block getInsts] {
     set iterm [$sram findITerm $pin]
     set target [$iterm getBBox]
     set best ""
-    foreach net $leaves {
-      if {[llength [$net getITerms]] > 8} continue
-      lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      set distance [expr {abs($x - [$target xMin]) + abs($y - [$target yMin])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    # the module's own leaves first, then any leaf, when those are full
+    foreach candidates [list $leaves $leaf_nets] {
+      foreach net $candidates {
+        if {[llength [$net getITerms]] > 8} continue
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [expr {abs($x - [$target xMin]) + abs($y - [$target yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
+      if {$best ne ""} break
     }
     if {$best eq ""} {
       utl::error FLW 41 "no leaf net of $owner has room for [$sram getName]/$pin"

@@ -76,3 +76,10 @@ from = ["rst_n"]
 to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-stage reset synchronizer"
+
+# Pixel coordinates u = 2x - 71 and v = 2y - 71 are always odd, so bit 0 of
+# each pass register loads a constant 1 and synthesis ties it; the lanes'
+# first stages then differ from the RTL only before the first pixel.
+[[retimed]]
+registers = ["g_lane*.u_vote_lane.pixel_u[0]", "g_lane*.u_vote_lane.pixel_v[0]", "g_lane*.u_vote_lane.u_e0[0]", "g_lane*.u_vote_lane.v_e0[0]"]
+reason = "bit 0 of every pixel coordinate is constant 1 (Interface, pixel coordinates); synthesis ties the pass register's bit, which differs from the RTL only before the first pixel is loaded"
