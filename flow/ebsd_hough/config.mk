@@ -57,3 +57,6 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # Decap cells are left out of the row fill, which must stay clean once
 # the routing is in.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# final report
+export PRE_FINAL_REPORT_TCL = flow/ebsd_hough/final_report.tcl
