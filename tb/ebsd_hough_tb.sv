@@ -1377,9 +1377,13 @@ module ebsd_hough_tb;
       fail($sformatf("case %s cannot be repeated", sparse_case));
 
     // from the random state of power-up, no reset yet
+    // The design's own assertions watch state that only a reset defines,
+    // so they are off until the first reset has been applied.
     scoreboard_armed = 0;
+    $assertoff;
     random_phase(200, 3000);
     pulse_reset(RESET_BOTH, MIN_RESET_NS);
+    $asserton;
     reg_access(0, ADDR_ID, 32'h0, rdata, acked, 1);
     if (!acked || rdata[31:16] != 16'h4854)
       fail($sformatf("first access after both resets at power-up read ID %h, acked %0d", rdata, acked));
