@@ -580,8 +580,8 @@ square (section Partition below):
 The outline's corners are (0, 0), (4,928.64, 0), (4,928.64, 1,898.92),
 (2,957.76, 1,898.92), (2,957.76, 3,452.5) and (0, 3,452.5) um. It is
 larger than the first estimate of 4.40 by 3.05 mm because the partition
-grew from 1.40 to 1.60 mm. The outline is fixed at RTL freeze, which has
-not been declared.
+grew from 1.40 to 1.60 mm. The outline is fixed at RTL freeze (section RTL
+freeze and outline).
 
 .. list-table::
    :header-rows: 1
@@ -1166,3 +1166,42 @@ The following figures are still open:
 * scan chain stitching and the length of top chains 16 and 17.
 * power at the workload's activity, and the grid's IR drop.
 * the die outline, which is fixed at RTL freeze.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ae9406a, the RTL of both levels' first whole
+sign-off runs. Its last change packed the partition's row line buffer
+(``nms``) into a packed array, because sign-off's rtl check could not
+match the flops of the memory that Yosys had made of it. From freeze on an
+RTL change needs a reason from a report, a review or a failing test,
+written in its commit, and coverage runs in CI.
+
+The outline is fixed with it, from the routed partition at commit a42778d:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - partition die
+     - 1,600 x 1,600 um
+   * - partition core
+     - (5.28, 7.56) to (1,594.56, 1,591.38) um, 1,589.28 x 1,583.82 um
+   * - partition utilization, routed
+     - (729,516 + 602,601) / 2,517,133 = 52.9% (standard cells without
+       fill, decap and tap cells, plus the four banks)
+   * - top bounding box
+     - 4,928.64 x 3,452.5 um
+   * - notch
+     - 1,970.88 x 1,553.58 um, from (2,957.76, 1,898.92) to
+       (4,928.64, 3,452.5) um
+   * - top area
+     - 13.95 mm2
+   * - channels between partitions
+     - 39.68 um
+
+The routed partition lands 0.9 points above the 52% aim, inside the
+utilization check's band, so the partition keeps the 1.60 mm square that
+the plan derived above. The top's outline follows from it unchanged.

@@ -5,7 +5,8 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Slack is setup at the slow corner (slow_1p08V_125C) with the
 end-of-life derates, hold at the worst corner reported by the flow; both
 come from placement parasitics with ideal clocks until the clock tree is
-built. Overflow and DRC count belong to routing, which has not been run.
+built, and from sign-off's extraction for routed runs unless marked.
+Overflow is global routing's; DRC is the detailed router's count.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +89,39 @@ built. Overflow and DRC count belong to routing, which has not been run.
      - 
      - 
      - `mutants-second-run`_
+   * - 7
+     - hough_part
+     - a42778d
+     - GDS, whole sign-off
+     - +0.039
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 729,516 (+602,601 SRAM)
+     - `partition-second-route`_
+   * - 8
+     - ebsd_hough
+     - a42778d
+     - GDS, whole sign-off
+     - +0.26 (flow)
+     - 0
+     - met (sign-off)
+     - 0
+     - 0
+     - 502,275 (own cells)
+     - `top-first-route`_
+   * - 9
+     - both, flat
+     - a42778d
+     - flat timing
+     - +0.056
+     - 0
+     - +0.021
+     - 
+     - 
+     - 
+     - `top-first-route`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -95,3 +129,5 @@ built. Overflow and DRC count belong to routing, which has not been run.
 .. _bench-first-run: bench-first-run.rst
 .. _mutants-first-run: mutants-first-run.rst
 .. _mutants-second-run: mutants-second-run.rst
+.. _partition-second-route: partition-second-route.rst
+.. _top-first-route: top-first-route.rst

@@ -32,7 +32,7 @@ step model make model-check
 
 # sign-off: lock, design, bench and mutants
 step signoff-top signoff run signoff/ebsd_hough.toml --only lock,design,bench,coverage,mutants --out "$out/ebsd_hough"
-step signoff-part signoff run signoff/hough_part.toml --only lock,design,bench --out "$out/hough_part"
+step signoff-part signoff run signoff/hough_part.toml --only lock,design,bench,coverage --out "$out/hough_part"
 
 # partition at LANES 2 and 3
 step lanes make lanes

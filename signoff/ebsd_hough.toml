@@ -47,3 +47,48 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties the
 top = "ebsd_hough_tb"
 files = ["tb/port_checker.sv", "tb/ebsd_hough_tb.sv", "tb/clock_gate_checker.sv", "tb/bank_write_checker.sv"]
 plusargs = ["+test=wrap"]
+
+# The widest register is PEAK_FLOOR (bits 23:0), so write data bits 31:24
+# reach no register.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits above 23 (Interface, register port); writes ignore them"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core clock's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_host_reset.first_stage", "u_host_reset.second_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the register clock's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage", "u_host_reset.second_stage"]
+modes = ["func"]
+reason = "either side's reset clears the alive synchronizers of both sides at once; each releases through its own two stages"
+
+# register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.host_request", "u_reg_bridge.core_acknowledge"]
+reason = "request and acknowledge levels of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.access_address", "u_reg_bridge.access_wdata", "u_reg_bridge.access_write"]
+reason = "holding registers, loaded only while the handshake is idle and read by the core after the request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.core_rdata"]
+to = ["u_reg_bridge.reg_rdata"]
+reason = "read data held by the core from before it raises the acknowledge until the request falls; the host loads it after the acknowledge synchronizer"
