@@ -104,9 +104,9 @@ Overflow is global routing's; DRC is the detailed router's count.
      - ebsd_hough
      - a42778d
      - GDS, whole sign-off
-     - +0.26 (flow)
+     - +0.140
      - 0
-     - met (sign-off)
+     - +0.083
      - 0
      - 0
      - 502,275 (own cells)

@@ -61,8 +61,9 @@ Both figures of ``clk`` run over 21,543 register clock pins and the 34 SRAM
 clock pins of the whole hierarchy, with the end-of-life derates. The latest
 pin is in ``u_part3``, the earliest in ``u_regs``.
 
-Sign-off on the top (``signoff run signoff/ebsd_hough.toml``) passes slack,
-clocks, sdc, constrained and exceptions. Electrical fails on three pins::
+Sign-off on the top (``signoff run signoff/ebsd_hough.toml``) passes slack
+(setup +0.140 ns, hold +0.083 ns, on the partition's views), clocks, sdc,
+constrained and exceptions. Electrical fails on three pins::
 
     fail slew/func/slow_1p08V_125C: 3 pins over; worst u_peak_return/far_data[156]$_DFF_P_/SCD 1.832 ns (at most 1.2)
 

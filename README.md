@@ -30,7 +30,7 @@ wires (DRT-1010); it is not part of the flow yet.
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Partition setup / hold, sign-off | >= 0 | +0.039 ns / +0.026 ns | `signoff run signoff/hough_part.toml`, commit a42778d |
-| Top setup / hold, sign-off | >= 0 | slack check passes (39 of 39 items) | `signoff run signoff/ebsd_hough.toml`, commit a42778d |
+| Top setup / hold, sign-off | >= 0 | +0.140 ns / +0.083 ns (on the partition's views) | `signoff run signoff/ebsd_hough.toml --only slack,record --record`, commit 0fba609 |
 | Flat setup / hold across the hierarchy | >= 0 | slow +0.056 / +0.129 ns, fast +3.011 / +0.021 ns | `make flat-timing`, commit a42778d |
 | Clock insertion delay, flat | <= 5.1 ns | 3.829 ns slow, 1.913 ns fast | as above |
 | Clock skew, flat, every register and SRAM clock pin | <= 0.7 ns | 0.592 ns slow, 0.394 ns fast | as above |
