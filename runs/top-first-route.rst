@@ -79,3 +79,23 @@ standard cells; channels 39.68 um; the scan shift passes on all 19 chains
 Metal4 away from pins, the longest run 898.8 um on Metal3
 (``clknet_1_1_3_clk``), so the layer setting of global routing does not
 hold the trunk on Metal4 and Metal5 through detailed routing.
+
+The whole run ended::
+
+    SIGNOFF FAIL ebsd_hough (not signed off): 23 passed; failed: gatesim, structure, crossings, drc, lvs, electrical, levels, record
+
+Structure and crossings were mended as above. Gatesim failed in
+``reset_min`` from random and all-ones starts, where the partition's
+assertions watched undefined state before the first reset; the bench now
+turns them off until then, and ``--only gatesim`` passes (24 of 24 items).
+Lvs and levels wait for the partition's own run to pass. DRC was not
+judged: the kernel's out-of-memory killer ended one pass of the deck at
+about 14 GB while five others ran beside it::
+
+    error run: klayout exited with -9: no output
+
+The GDS and database items passed; no pass of the deck was judged. The
+wells pass that finished lists 16 NW.b items of 0.01 um, four in each
+partition where banks 1 and 2 abut. The partition's own wells pass lists
+the same four, and its DRC check passed, so they are expected to pass at
+the top too; that is not yet shown.

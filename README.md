@@ -22,6 +22,8 @@ freeze and outline). Every open item stands in `signoff/pending` with its figure
 * partition, electrical: 11 pins over the 1.2 ns slew limit (worst 1.311 ns) and one SRAM output at 64.49 fF against 64.
 * top, electrical: 3 pins over the slew limit (worst 1.832 ns) on long corridor nets of `u_peak_return`.
 * top, lvs (inside the partition) and levels: they wait for the partition's own whole run to pass.
+* top, drc: not judged, one pass of the deck was ended by the out-of-memory killer beside five others.
+* record at both levels: runs/signoff.csv holds period and slack only, from `--only` runs with `--record`.
 * clock trunk (own check): trunk wire below Metal4 beyond pin access at both levels.
 
 A post-route repair stage for the slew misses was tried and stopped when the detailed router refused its own pin-access
@@ -40,7 +42,7 @@ wires (DRT-1010); it is not part of the flow yet.
 | Partition utilization, routed | 52% | 52.9% | `make utilization` on the routed partition |
 | Hold-buffer share of cell area | <= 10% | partition 3.10%, top 2.16% | `make hold-share hold-share-top` |
 | Channels between partitions | <= 40 um | 39.68 um | `make partition-channels` on the routed top |
-| Routing overflow / DRC violations | 0 | 0 / 0 at both levels (router); partition DRC deck passes | flow, sign-off drc |
+| Routing overflow / DRC violations | 0 | 0 / 0 at both levels (router); partition DRC deck passes; top deck not finished (out of memory) | flow, sign-off drc |
 | IR drop | <= 1.5% per level | ir check passes at both levels | sign-off |
 | Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top` |
 | Sustained throughput, recorded-pattern workload | <= 60,000 cycles per pattern | 39,564 (51.2% of masked pixels vote) | bench run `workload` |
