@@ -112,3 +112,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pattern_cycles"
 max = 60000
+
+# outline fixed at RTL freeze: L outline in a 4,928.64 x 3,452.5 um bounding box
+# (the notch of 1,970.88 x 1,553.58 um is cut out; the figure counts the bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 17016130

@@ -38,3 +38,8 @@ ir_drop_pct = 1.5              # half of the 3% per rail; the top grid takes the
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline fixed at RTL freeze: 1,600 x 1,600 um die, routed utilization 53.0% against the 52% target
+[[goal]]
+figure = "die_area_um2"
+max = 2560000
