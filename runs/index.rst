@@ -156,6 +156,18 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 
      - `post-route-repair`_
 
+   * - 13
+     - ebsd_hough (RTL)
+     - after 9e7794d
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mutants-third-run`_
+
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
 .. _top-first-placement: top-first-placement.rst
@@ -165,3 +177,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _partition-second-route: partition-second-route.rst
 .. _top-first-route: top-first-route.rst
 .. _post-route-repair: post-route-repair.rst
+.. _mutants-third-run: mutants-third-run.rst

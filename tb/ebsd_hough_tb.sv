@@ -1364,11 +1364,122 @@ module ebsd_hough_tb;
     wait (patterns_checked > previous);
   endtask
 
+  // rst_n while a result is on its way from the partitions to the sorter
+  task automatic reset_in_result(input int steps);
+    logic [31:0] rdata;
+    bit          acked;
+    longint      closed_at;
+    longint      delay;
+
+    if (source != SOURCE_CASE)
+      start_case(1000);
+    pulse_reset(RESET_CORE, MIN_RESET_NS);
+    wait (patterns_closed >= 1);
+    closed_at = cycle;
+    wait (band_tvalid);
+    delay = cycle - closed_at;
+    note($sformatf("first beat %0d cycles after the pattern closed", delay));
+
+    for (int step = 0; step < steps; step++) begin
+      pulse_reset(RESET_CORE, MIN_RESET_NS);
+      reg_access(0, ADDR_ID, 32'h0, rdata, acked, 1);
+      if (!acked || rdata[31:16] != 16'h4854)
+        fail($sformatf("first access after rst_n with a result in flight read ID %h, acked %0d", rdata, acked));
+      wait (patterns_closed >= 1);
+      repeat (random_range(int'(delay / 2), int'(delay) + 11))
+        @(posedge clk);
+      #(random_range(100, 8000) / 1000.0);
+      reset_steps++;
+    end
+
+    // the last result is lost too, then a whole one
+    pulse_reset(RESET_CORE, MIN_RESET_NS);
+    check_reset_values("after rst_n with a result in flight");
+    checked_pattern_after("rst_n with a result in flight");
+  endtask
+
+  // a second reset while the first one's synchronizers or clear are still running
+  task automatic reset_twice(input int kind, input int gap_cycles);
+    logic [31:0] rdata;
+    bit          acked;
+    string       what;
+
+    what = $sformatf("%s twice, %0d %s apart", kind == RESET_CORE ? "rst_n" : (kind == RESET_REG ? "reg_rst_n" : "both resets"),
+                     gap_cycles, kind == RESET_REG ? "reg_clk cycles" : "clk cycles");
+    pulse_reset(kind, MIN_RESET_NS);
+    if (kind == RESET_REG)
+      repeat (gap_cycles)
+        @(posedge reg_clk);
+    else
+      repeat (gap_cycles)
+        @(posedge clk);
+    #(random_range(100, 4000) / 1000.0);
+    pulse_reset(kind, MIN_RESET_NS);
+
+    reg_access(0, ADDR_ID, 32'h0, rdata, acked, 1);
+    if (!acked || rdata[31:16] != 16'h4854)
+      fail($sformatf("%s: first access after the release read ID %h, acked %0d", what, rdata, acked));
+    if (kind == RESET_REG)
+      expect_read(ADDR_PEAK_FLOOR, shadow[ADDR_PEAK_FLOOR], what);
+    else
+      check_reset_values(what);
+    reset_steps++;
+  endtask
+
+  // one side leaves reset while the other is still held
+  task automatic staggered_release(input bit register_first, input int held_cycles);
+    logic [31:0] rdata;
+    bit          acked;
+    logic [31:0] value;
+    real         released_ns;
+
+    value = 32'h0030_0000 + 32'(held_cycles);
+    assert_reset(RESET_BOTH);
+    #(MIN_RESET_NS);
+
+    if (register_first) begin
+      // a write raised while rst_n is still held can only be performed after the core leaves reset
+      release_reset(RESET_REG);
+      released_ns = 0.0;
+      fork
+        reg_access(1, ADDR_PEAK_FLOOR, value, rdata, acked, 1);
+        begin
+          repeat (held_cycles)
+            @(posedge reg_clk);
+          #(random_range(100, 30000) / 1000.0);
+          release_reset(RESET_CORE);
+          released_ns = $realtime;
+        end
+      join
+      if (!acked)
+        fail($sformatf("a write raised %0d reg_clk cycles before rst_n was released saw no reg_ack", held_cycles));
+      else if (ack_seen_ns < released_ns)
+        fail("a write raised while rst_n was held was acknowledged before its release");
+      else
+        note_write(ADDR_PEAK_FLOOR, value);
+      expect_read(ADDR_PEAK_FLOOR, value, "a write raised while rst_n was held");
+    end else begin
+      release_reset(RESET_CORE);
+      repeat (held_cycles)
+        @(posedge clk);
+      #(random_range(100, 8000) / 1000.0);
+      release_reset(RESET_REG);
+      reg_access(0, ADDR_ID, 32'h0, rdata, acked, 1);
+      if (!acked || rdata[31:16] != 16'h4854)
+        fail($sformatf("reg_rst_n released %0d clk cycles after rst_n: first access read ID %h, acked %0d", held_cycles, rdata, acked));
+      expect_read(ADDR_PEAK_FLOOR, reset_value(ADDR_PEAK_FLOOR), "PEAK_FLOOR after both resets");
+    end
+
+    reg_write(ADDR_PEAK_FLOOR, reset_value(ADDR_PEAK_FLOOR));
+    reset_steps++;
+  endtask
+
   task automatic run_reset_min();
     int reg_cycles;
     int clk_cycles;
     int kind;
     int offset;
+    int gaps [6] = '{0, 1, 2, 3, -1, -1};
     logic [31:0] rdata;
     bit acked;
 
@@ -1430,6 +1541,22 @@ module ebsd_hough_tb;
       release_pattern_starts();
       checked_pattern_after("a reset in a transfer");
     end
+
+    // peaks and beats in flight
+    reset_in_result(6);
+
+    // back-to-back resets, inside the synchronizers and inside the clear
+    foreach (gaps[i])
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+        reset_twice(kind, gaps[i] >= 0 ? gaps[i] : random_range(4, CLEAR_CYCLES + 40));
+    checked_pattern_after("back-to-back resets");
+
+    // staggered releases
+    for (int held = 1; held <= 4; held++) begin
+      staggered_release(1, held);
+      staggered_release(0, random_range(1, 3 * held));
+    end
+    checked_pattern_after("staggered releases");
     stop_stream();
   endtask
 
@@ -1509,7 +1636,7 @@ module ebsd_hough_tb;
         run_reset_reg();
       end
       "reset_min": begin
-        watchdog_cycles = 1_500_000;
+        watchdog_cycles = 2_500_000;
         run_reset_min();
       end
       default:

@@ -134,6 +134,21 @@ module port_checker (
     end
   end
 
+  // once a reset has acted, the ports fall with the pin and not at the next edge
+  always @(negedge rst_n)
+    if (core_armed) begin
+      #0.01;
+      if (pix_tready || band_tvalid)
+        fail("reset_quiet", $sformatf("pix_tready %0d band_tvalid %0d just after rst_n fell", pix_tready, band_tvalid));
+    end
+
+  always @(negedge reg_rst_n)
+    if (host_armed) begin
+      #0.01;
+      if (reg_ack)
+        fail("ack_reset", "reg_ack high just after reg_rst_n fell");
+    end
+
   // register clock side
   bit          host_armed = 0;
   bit          core_reset_seen = 0;
