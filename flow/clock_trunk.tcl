@@ -1,10 +1,12 @@
 # trunk rule
-# Nets whose every load is a tree buffer or a partition's clock pin lie
-# above the leaf buffers. They take double width and spacing, and global
-# routing keeps them on Metal4 and Metal5 (flow/global_route.tcl).
-create_ndr -name clock_trunk \
-  -width {Metal1:Metal3 *1 Metal4:Metal5 *2} \
-  -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2}
+# Nets whose every load is a tree buffer, a clock gate or a partition's
+# clock pin lie above the leaf buffers. They take double width and
+# spacing, and are routed on Metal4 and Metal5 alone (flow/trunk_route.tcl).
+if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+  create_ndr -name clock_trunk \
+    -width {Metal1:Metal3 *1 Metal4:Metal5 *2} \
+    -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2}
+}
 set block [ord::get_db_block]
 set trunk 0
 set nets {}
@@ -19,16 +21,13 @@ while {[llength $nets]} {
   set leaf 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    if {![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "hough_part"} continue
+    if {![regexp {^sg13g2_(buf|inv|slgcp)_} [$master getName]]} {
       set leaf 1
       continue
     }
-    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
-      set leaf 1
-    }
-    foreach output [$inst getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
       }

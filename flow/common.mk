@@ -114,3 +114,12 @@ abstract-views:
 	  env -u TEST_CONTROLS_FREE VIEW_CORNER=$$corner VIEWS_DIR=$(WORK_HOME)/views ODB=$(RESULTS_DIR)/$(ABSTRACT_STAGE).odb \
 	    SDC=constraints/$(DESIGN_NAME).func.sdc $(OPENROAD_CMD) flow/abstract.tcl || exit 1; \
 	done
+
+# opens, lost rules and narrowed trunks in a routed database, against the
+# route's own (flow/eco_opens.tcl)
+ECO_CHECK_ODB ?= $(RESULTS_DIR)/6_1_fill.odb
+.PHONY: eco-check
+eco-check:
+	mkdir -p $(REPORTS_DIR)
+	ECO_CHECK_ODB=$(ECO_CHECK_ODB) ECO_CHECK_REFERENCE=$(RESULTS_DIR)/5_route.odb ECO_CHECK_REPORT=$(REPORTS_DIR)/eco_check.rpt \
+	  $(OPENROAD_CMD) flow/eco_opens.tcl

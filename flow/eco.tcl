@@ -5,7 +5,9 @@
 #                         that global routing's estimate let through, on
 #                         those parasitics; the changed nets lose their
 #                         wires and get new guides
-#   flow/eco_route.tcl    routes the changed nets and fills the rows again
+#   flow/eco_route.tcl    routes the changed nets with the clock trunks
+#                         held, fills the rows again and checks the
+#                         written database for opens (flow/eco_opens.tcl)
 # A route with nothing to repair passes unchanged.
 #
 # Routing every net again from fresh guides gave a different route with
@@ -50,6 +52,13 @@ foreach mode {func shift} {
   set in [open $::env(RESULTS_DIR)/5_4_eco_$mode.misses]
   incr misses [string trim [read $in]]
   close $in
+}
+# ECO_HOLD_MARGIN (ns) forces a repair with that hold margin, to try the
+# second route on a level that passes. Builds leave it unset.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+  utl::info FLW 69 "eco: repair forced, hold margin $eco_hold_margin ns"
+  incr misses
 }
 if {$misses == 0} {
   utl::info FLW 66 "eco: no slew, capacitance, setup or hold miss in either mode; the route passes unchanged"

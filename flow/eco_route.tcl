@@ -1,6 +1,7 @@
 # Post-route repair of a level, fourth session (see flow/eco.tcl): the
-# changed nets are routed on their new guides, the kept nets keep their
-# wires and first guides, and the rows are filled again.
+# changed nets are routed on their new guides while every other net is
+# held as it was, the rows are filled again, and the written database is
+# checked for opens and for trunk nets off their rule.
 
 # With no changed net, the route passes unchanged.
 set in [open $::env(RESULTS_DIR)/5_4_eco.nets]
@@ -14,25 +15,113 @@ if {$changed eq ""} {
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/eco_opens.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
-
-# The router does not read back the wires of nets with a non-default rule
-# cleanly: in the partition's trial it broke 50 kept clock trunk nets
-# (opens, and Metal4 and Metal5 pieces under the minimum area) while
-# mending what it took for violations. With their rule taken off for the
-# route (no trunk net is changed) it broke one; sign-off's routing check
-# finds such an open. The rule is put back after the route.
 set block [ord::get_db_block]
-set ndr_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ndr_nets $net $rule
-    $net setNonDefaultRule NULL
+
+# hold the trunks
+# The detailed router rewrites any routed net near a violation that it
+# mends. In trials it opened clock trunks with their rule on, and with the
+# rule off it opened one and redrew 312 of 315 trunks at single width,
+# while the other nets that it rewrote stayed whole. So each kept net with
+# a non-default rule becomes special for the route, its wire detached and
+# drawn again as special wires, which the router leaves alone. The
+# router still reads a special net's guides and stops on them
+# (DRT-0218), so held nets lose their guides. Holding every kept net left
+# Metal2 spacing faults beside the new cells that the router could not
+# mend (31 in the partition's trial).
+# access points found with every net still ordinary, since the router
+# crashed writing them for the pins of held nets
+pin_access
+
+set changed_nets [dict create]
+foreach name [split $changed "\n"] {
+  dict set changed_nets $name 1
+}
+
+# cells on changed nets, in 10 um bins
+# A held wire on Metal1 or Metal2 over a new or moved cell can leave its
+# pins no access (18 Metal2 shorts that the router could not mend in a
+# trial), so a trunk with such wires over the cells of changed nets is
+# routed again instead, on its first guides.
+set bin 10000
+set margin 500
+set cell_bins [dict create]
+dict for {name -} $changed_nets {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![[[$iterm getInst] getMaster] isCore]} continue
+    set box [[$iterm getInst] getBBox]
+    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $cell x1 y1 x2 y2
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend cell_bins "$i $j" $cell
+      }
+    }
   }
 }
-utl::info FLW 65 "eco: non-default rule taken off [expr {[llength $ndr_nets] / 2}] nets for the route"
+
+proc eco_over_cells {shapes cell_bins bin} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      set boxes {}
+      foreach box [$via getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    } else {
+      set boxes [list [lrange $shape 1 end]]
+    }
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      if {[$layer getName] ni {Metal1 Metal2}} continue
+      for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+          if {![dict exists $cell_bins "$i $j"]} continue
+          foreach cell [dict get $cell_bins "$i $j"] {
+            lassign $cell u1 v1 u2 v2
+            if {$x1 < $u2 && $x2 > $u1 && $y1 < $v2 && $y2 > $v1} {
+              return 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set held {}
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set shapes [eco_wire_shapes $wire]
+  if {[eco_over_cells $shapes $cell_bins $bin]} {
+    odb::dbWire_destroy $wire
+    incr released
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape kind via x y
+      odb::dbSBox_create $swire $via $x $y NONE
+      continue
+    }
+    lassign $shape kind layer x1 y1 x2 y2
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  lappend held $net $wire
+}
+utl::info FLW 65 "eco: [expr {[llength $held] / 2}] trunk nets held, $released trunk nets over the changed cells routed again"
 
 set args ""
 append_env_var args dbProcessNode -db_process_node 1
@@ -43,20 +132,34 @@ append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 -no_pin_access {*}$args
+
 # The rerouted nets can break antenna rules (one net in the partition's
 # trial); diodes and another pass of the router mend them.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 -no_pin_access {*}$args
+}
+set violations [drt::detailed_route_num_drvs]
+
+# kept nets back
+foreach {net wire} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 67 "eco: the router wired the held net [$net getName]"
+  }
+  $wire attach $net
+}
+
+if {$violations > 0} {
+  utl::error FLW 68 "eco: $violations routing violations left, see $::env(REPORTS_DIR)/5_eco_route_drc.rpt"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
-}
-
-foreach {net rule} $ndr_nets {
-  $net setNonDefaultRule $rule
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -65,6 +168,8 @@ check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+eco_check_route $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/5_route.odb $::env(REPORTS_DIR)/5_eco_route_check.rpt
 
 # parasitics as sign-off takes them, for the log
 define_process_corner -ext_model_index 0 X

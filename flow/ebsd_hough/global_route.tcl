@@ -1,0 +1,2 @@
+source flow/global_route.tcl
+source flow/ebsd_hough/partition_antennas.tcl

@@ -1,0 +1,50 @@
+# router violations
+# A held trunk drawn as separate special boxes shows spacing faults
+# between its own boxes at each jog, which its routed wire does not have
+# (153 in the partition's trial). Those are set apart, and any other
+# violation stops the stage.
+set held_names [dict create]
+foreach {net wire} $::trunks_held {
+  dict set held_names [$net getName] 1
+}
+set own 0
+set other 0
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  set names [regexp -all -inline {net:(\S+)} $sources]
+  if {[llength $names] == 2 && [dict exists $held_names [lindex $names 1]]} {
+    incr own
+  } else {
+    incr other
+  }
+}
+close $report
+utl::info FLW 53 "router violations: $own within a held trunk's own boxes, $other others"
+if {$other > 0} {
+  utl::error FLW 54 "the route left $other violations, see $::env(REPORTS_DIR)/5_route_drc.rpt"
+}
+
+# trunks back
+foreach {net wire} $::trunks_held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 51 "the router wired the held clock trunk [$net getName]"
+  }
+  $wire attach $net
+}
+utl::info FLW 52 "[expr {[llength $::trunks_held] / 2}] clock trunk nets given back their wires"
+
+# antennas
+# The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT),
+# because in a trial the router wired a held trunk (clk) during it. With
+# the trunks ordinary again, diodes and another pass of the router mend
+# what is left.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  pin_access
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_antenna_drc.rpt -droute_end_iter 12 -verbose 1 -no_pin_access
+}
