@@ -94,3 +94,35 @@ clock-trunk-fails:
 	mkdir -p $(CHECKS_BUILD)
 	! $(CHECKS_OPENROAD) scripts/clock_trunk_report.py $(CLOCK_TRUNK_PART_ODB) --lowest Metal5 > $(CHECKS_BUILD)/clock_trunk_fails.log 2>&1
 	grep 'clock_trunk: FAIL, .* below Metal5 is not pin access' $(CHECKS_BUILD)/clock_trunk_fails.log
+
+# placed cells and area by unit on both routed levels, and the block total
+UNIT_CELLS_PART_ODB ?= $(CHECKS_PART)/6_final.odb
+UNIT_CELLS_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
+
+.PHONY: unit-cells
+unit-cells:
+	$(CHECKS_OPENROAD) scripts/unit_cells.py $(UNIT_CELLS_PART_ODB)
+	$(CHECKS_OPENROAD) scripts/unit_cells.py $(UNIT_CELLS_TOP_ODB) --partition $(UNIT_CELLS_PART_ODB)
+
+# worst static IR drop per supply net, from the last whole sign-off runs
+IR_DROP_RUNS ?= $(SIGNOFF_OUT)/hough_part $(SIGNOFF_OUT)/ebsd_hough
+
+.PHONY: ir-drop
+ir-drop:
+	for run in $(IR_DROP_RUNS); do python3 scripts/ir_drop.py $$run || exit 1; done
+
+# antennas across the partition edge, by a stricter copy of the kit's deck
+# The merged top GDS took 27 minutes and 4.6 GB on one core.
+ANTENNA_GDS ?= $(CHECKS_TOP)/6_final.gds
+ANTENNA_TOPCELL ?= ebsd_hough
+
+.PHONY: antenna-strict antenna-strict-fails
+antenna-strict:
+	python3 scripts/antenna_strict.py $(ANTENNA_GDS) --topcell $(ANTENNA_TOPCELL) --work build/antenna-strict
+
+# a gate on 250 um of Metal1 with no diode must fail
+antenna-strict-fails:
+	mkdir -p build/antenna-strict-fails
+	! python3 scripts/antenna_strict.py --draw-unprotected-gate --topcell unprotected_gate \
+	  --work build/antenna-strict-fails > build/antenna-strict-fails/run.log 2>&1
+	grep 'antenna_strict: FAIL, violations: 1,' build/antenna-strict-fails/run.log

@@ -10,3 +10,11 @@ pictures: hough_part-final ebsd_hough-final
 	  ODB=build/$$level/results/ihp-sg13g2/$$level/base/6_final.odb PNG=runs/$${level}_final.png \
 	    xvfb-run -a openroad -no_splash -exit -threads 2 scripts/layout_picture.tcl; \
 	done
+
+# the top's arm and corridor, at a scale that shows its own cells, with the
+# clock trunk highlighted
+.PHONY: corridor-picture
+pictures: corridor-picture
+corridor-picture: ebsd_hough-final
+	ODB=build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/base/6_final.odb PNG=runs/ebsd_hough_corridor.png \
+	  xvfb-run -a openroad -no_splash -exit -threads 2 scripts/corridor_picture.tcl

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import re
 import os
 import sys
 
@@ -8,7 +9,8 @@ import odb
 parser = argparse.ArgumentParser(
     prog="clock_trunk_report.py",
     description="Clock trunk wire by layer and width on a routed database, held to the trunk layers.",
-    epilog="Trunk nets are those that carry the clock_trunk non-default rule. Trunk wire may stand "
+    epilog="Trunk nets are the clock tree nets whose every load is a tree buffer, a clock gate or a partition's "
+    "clock pin, and each must carry the clock_trunk non-default rule. Trunk wire may stand "
     "below the lowest trunk layer only as pin access, that is a wire segment that lies wholly "
     "within the reach of the bounding box of a pin on its own net (an instance pin or a port).",
 )
@@ -63,6 +65,36 @@ def within_reach(shape, box):
     )
 
 
+# trunk nets from the tree
+# A net lies on the trunk when every load is a tree buffer, an inverter, a
+# clock gate or a partition's clock pin. Antenna diodes are no load.
+tree_cell = re.compile(r"^sg13g2_(buf|inv|slgcp)_")
+tree_nets = set()
+pending = [term.getNet() for term in block.getBTerms() if term.getName() in ("clk", "reg_clk") and term.getNet()]
+seen = set()
+while pending:
+    net = pending.pop()
+    if net.getName() in seen:
+        continue
+    seen.add(net.getName())
+    leaf = False
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if master in ("hough_part", "sg13g2_antennanp"):
+            continue
+        if not tree_cell.match(master):
+            leaf = True
+            continue
+        for output in iterm.getInst().getITerms():
+            if output.isOutputSignal() and output.getNet():
+                pending.append(output.getNet())
+    if not leaf:
+        tree_nets.add(net.getName())
+if not seen:
+    fail(f"no clock port in {args.odb}")
+
 # wire by layer and width
 length = collections.defaultdict(float)
 longest = collections.defaultdict(float)
@@ -72,10 +104,13 @@ stray = 0.0
 worst = (0.0, "", "")
 nets = 0
 unrouted = []
+ruled = set()
+narrow = 0.0
 for net in block.getNets():
     rule = net.getNonDefaultRule()
     if rule is None or rule.getName() != "clock_trunk":
         continue
+    ruled.add(net.getName())
     nets += 1
     wire = net.getWire()
     if wire is None:
@@ -100,6 +135,9 @@ for net in block.getNets():
             longest[(layer, across)] = max(longest[(layer, across)], along)
             levels[layer] = item.layer.getRoutingLevel()
             if item.layer.getRoutingLevel() >= lowest.getRoutingLevel():
+                if shape.isVia() is False and round(across * scale) < 2 * item.layer.getWidth() \
+                        and not any(within_reach(shape, box) for box in boxes):
+                    narrow += along
                 continue
             if any(within_reach(shape, box) for box in boxes):
                 access += along
@@ -120,6 +158,12 @@ print(f"below {args.lowest}: {access:.1f} um of pin access within {args.reach:g}
       f"{stray:.1f} um elsewhere")
 if stray > 0:
     print(f"longest segment elsewhere: {worst[0]:.1f} um on {worst[1]}, net {worst[2]}")
+missing = sorted(tree_nets - ruled)
+print(f"{len(tree_nets)} trunk nets in the tree, {len(missing)} without the rule")
+if narrow > 0:
+    fail(f"{narrow:.1f} um of trunk wire on the trunk layers is narrower than twice the layer's width")
+if missing:
+    fail(f"{len(missing)} trunk nets lack the clock_trunk rule, {missing[0]} first")
 if unrouted:
     fail(f"{len(unrouted)} trunk nets have no routed wire, {unrouted[0]} first")
 if not length:

@@ -119,6 +119,33 @@ foreach {check side} {setup max hold min} {
   judge $check [expr {$worst >= 0}] [format "worst slack %.3f ns, total negative slack %.3f ns" $worst $total]
 }
 
+# across the partition edge
+# Reported, not judged: the worst path through the partitions' functional
+# inputs and through their outputs, for each check. Scan and reset ports
+# are left out.
+set edge_inputs {}
+set edge_outputs {}
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    if {[regexp {^(clk|rst_n|test_mode|scan_)} [get_name $pin]]} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} { lappend edge_inputs $pin }
+    if {$direction eq "output"} { lappend edge_outputs $pin }
+  }
+}
+foreach {edge pins} [list "into a partition" $edge_inputs "out of a partition" $edge_outputs] {
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      judge "$check $edge" 0 "has no constrained path"
+      continue
+    }
+    set end [lindex $ends 0]
+    puts [format "flat_timing: %s %s %s worst slack %.3f ns, from %s to %s" $corner $check $edge \
+      [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
+
 # clock insertion delay and skew
 set macro_clock_pins {}
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] {
