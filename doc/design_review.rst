@@ -9,8 +9,8 @@ corrected plan. The bench runs named below are those of the top-level
 bench (workload, allvote, strided, regs, backpressure with two seeds,
 framing, wrap, reset_core, reset_reg, reset_min and conflict), ``make
 lanes`` runs the partition bench at ``LANES`` = 2 and 3, and
-``signoff run --early`` runs in CI on both levels. Scripts marked planned
-arrive with the first full layout pass.
+``signoff run --early`` runs in CI on both levels. ``make signoff`` runs
+the scripts named below on the routed levels.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,9 @@ arrive with the first full layout pass.
        early. Delay cells on the SRAM inputs (about 1,440, 2% of cell
        area). Skew split 0.3 ns in a partition, 0.2 ns between levels,
        0.2 ns margin.
-     - flat-timing script and hold-buffer share script (planned, with the
-       first full layout pass)
+     - ``make flat-timing`` (``scripts/flat_timing.tcl``, insertion, skew
+       and hold across the hierarchy at both corners) and ``make
+       hold-share hold-share-top`` (``scripts/hold_share.py``)
    * - 3
      - Compaction packed any four voting pixels, so a group such as
        x = 4, 5, 6, 8 put bins -31 and -27 in one bank at 0 degrees. A
@@ -104,10 +105,12 @@ arrive with the first full layout pass.
        1.60 mm square at 49.6% placed utilization (aim 52% routed). The
        L-shaped die is 4,928.64 by 3,452.5 um with a 1,970.88 by
        1,553.58 um notch. The partition's 38,018 cells and the top's
-       21,826 lie above their specification figures (34,000 and 18,000)
-       and inside the sign-off size check's 1.5 times, which is open. The
-       outline is fixed at RTL freeze.
-     - utilization script (planned, with the first full layout pass), the
+       21,826 are more than twice the specification's estimates (17,000
+       and 9,000), above the locked ceilings of 34,000 and 18,000 and
+       inside the sign-off size check's 1.5 times. The plan gives the
+       causes by unit. The outline is fixed at RTL freeze.
+     - ``make utilization`` (``scripts/utilization.py``) on the routed
+       partition, ``make unit-cells`` (``scripts/unit_cells.py``), the
        floorplan and scan target script in CI, die area goal at RTL
        freeze
    * - 9

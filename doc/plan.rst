@@ -48,34 +48,35 @@ Levels and instances
      - Module
      - Instances
      - SRAMs
-     - Cells after synthesis
+     - Placed cells (estimate)
    * - top
      - ``ebsd_hough``
      - one
      - ``u_line_buffer``: RM_IHPSG13_2P_256x16_c2_bm_bist
-     - 21,826 of its own (specification 18,000)
+     - 29,422 of its own (9,000)
    * - partition
      - ``hough_part``
      - ``u_part0`` to ``u_part3``, hardened once
      - ``u_bank0`` to ``u_bank3``: RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 38,018 at ``LANES`` = 4 (specification 34,000)
+     - 49,522 at ``LANES`` = 4 (17,000)
 
-The block holds 17 SRAMs and about 174,000 cells after synthesis
-(4 * 38,018 + 21,826). The partition is one hardened block placed four
-times. It takes no parameter from the top, so its index arrives on
-``part_id``, tied at each instance. Its lane count is the parameter
-``LANES`` (2 to 4), set inside ``hough_part`` to 4 and read back in the
-``ID`` register.
+The block holds 17 SRAMs and 227,510 placed cells (29,422 + 4 * 49,522),
+against the specification's estimate of about 77,000. Section Cell count
+by unit gives the figures by unit and the reasons. The partition is one
+hardened block placed four times. It takes no parameter from the top, so
+its index arrives on ``part_id``, tied at each instance. Its lane count is
+the parameter ``LANES`` (2 to 4), set inside ``hough_part`` to 4 and read
+back in the ``ID`` register.
 
 ``LANES`` was to be the value that comes nearest the first estimate of
 17,000 partition cells. That value is 2, but a pattern in which every
 masked pixel votes then takes about 107,500 cycles (about 74,000 at
 ``LANES`` = 3), far above the 60,000-cycle target (section Cycle budget).
-``LANES`` therefore stays at 4. The specification's cell figures are twice
-the first estimates (34,000 for the partition, 18,000 for the top's own
-logic). Both syntheses lie above them and inside the 1.5 times that the
-sign-off size check allows, which is an open point (section First
-synthesis and placement).
+``LANES`` therefore stays at 4. The planned sizes are the specification's
+estimates, 17,000 cells for the partition and 9,000 for the top's own
+logic. The locked limits of 34,000 and 18,000 cells are ceilings at twice
+those estimates. Sign-off's size check counts the synthesized cells
+without buffers and tie cells and accepts up to 1.5 times the ceiling.
 
 Each level has its own sign-off configuration (``signoff/ebsd_hough.toml``
 and ``signoff/hough_part.toml``), which includes the locked limits file of
@@ -729,18 +730,39 @@ contend with the SRAM grid's Metal5 straps there.
 Clock structure
 ---------------
 
-The clock tree has not been built yet, and this section gives its plan
-and budgets. The ``clk`` root enters at the west end of the corridor. A trunk runs east
-along the corridor on Metal5, with drops on Metal4, to the clock pin of
-each partition and to the top's leaf clusters (west end, sorter, front
-end). The trunk is balanced so that the four partition pins are reached
-within 0.1 ns of each other, the near ones through delay on their taps.
-Each partition builds its own tree from its pin, and its abstract carries
-the pin-to-register latency, which the top's leaf clusters are balanced
-against. Clock trunk nets above the leaf buffers use Metal4 and Metal5
-only, at double width and double spacing. The clock tree stage writes a
-report of trunk wire by layer and width, which shows none below Metal4
-beyond pin access. ``reg_clk`` has a small tree at the west end only.
+The ``clk`` root enters at the west end of the corridor. The tree builder
+runs a chain of sg13g2_buf_16 buffers about every 200 um east along the
+corridor, builds the top's register tree and the macro tree to the four
+partition clock pins, and joins the SRAM clock pins to the leaf nets of
+their own registers afterwards. Each partition builds its own tree from its
+pin, and its abstract carries the pin-to-register latency, which the top's
+leaf clusters are balanced against. ``reg_clk`` has a small tree at the
+west end only.
+
+Clock trunk nets are the tree nets above the leaf buffers, that is nets
+whose every load is a tree buffer, a clock gate or a partition's clock
+pin. They take a non-default rule of double width and double spacing on
+Metal4 and Metal5, and run on those two layers only. Neither router keeps
+them there unaided. Global routing holds a clock net to its clock layers
+only when none of its loads is a register clock pin, and both a
+partition's clock pin (in its timing view) and a clock gate's are. The
+detailed router weighs every layer alike, and left the trunks' Metal4 and
+Metal5 guides for Metal2 and Metal3 wherever that was as short, even with
+no other net routed. The trunks are therefore routed at the end of the
+global-route stage, alone, on Metal4 and Metal5 with stacked vias down to
+their pins (``flow/trunk_route.tcl``). The route stage holds them as fixed
+special wiring while the other nets are routed, and gives them back
+afterwards (``flow/trunk_hold.tcl``, ``flow/trunk_release.tcl``). The
+nets routed after the trunks keep the layer's own spacing from them, so
+the double spacing holds between trunk wires and toward the grid, not
+toward every later net.
+
+Pin access is the via stack from a Metal1 pin up to Metal4 and any wire
+below Metal4 that lies within one cell row (3.78 um) of the pin's box. One
+row leaves room for the stack and for the step to a free Metal4 track at
+the trunk's double pitch, and a longer wire below Metal4 is routing. The
+clock trunk check (``make clock-trunk``) sums trunk wire below Metal4
+outside that reach on both routed levels and fails on any.
 
 Clock gates (sg13g2_slgcp_1, behind ``clock_gate``) gate the lanes and the
 sweep engine in each partition and the sorter at the top while they are
@@ -831,9 +853,47 @@ in the top grid add, so each level gets 1.5% (18 mV at 1.20 V).
        straps by vias alone. The line buffer's Metal4 supply pins are
        reached by Metal5 straps over the macro, as in the partition.
 
-The stripe widths and pitches are those of the first placement. They are
-checked against the IR-drop limit once power has been computed at the
-workload's activity, which has not been run.
+The stripe widths and pitches are those of the first placement. Sign-off
+solves each level's grid statically at the workload's power (typical
+corner, 1.20 V), with ideal supplies at the level's own supply pins. The
+top's solution includes the 48.5 mW of each partition. ``make ir-drop``
+(``scripts/ir_drop.py``) reads the worst node of each net from the whole
+sign-off runs on the final databases of commit 9e7794d (layout of
+64a94c8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 20 20
+
+   * - Level
+     - Net
+     - Worst drop
+     - Share of 1.20 V
+     - Limit
+   * - partition
+     - VDD
+     - 1.10 mV
+     - 0.092%
+     - 1.5%
+   * - partition
+     - VSS
+     - 1.29 mV
+     - 0.107%
+     - 1.5%
+   * - top
+     - VDD
+     - 1.26 mV
+     - 0.105%
+     - 1.5%
+   * - top
+     - VSS
+     - 1.36 mV
+     - 0.113%
+     - 1.5%
+
+Added over both levels, the drop is 0.197% on VDD and 0.220% on VSS
+against 3% per rail, so the grid keeps the stripes of the first
+placement.
 
 Scan
 ----
@@ -1130,7 +1190,10 @@ slow corner, and the top reads the partition as its abstract.
    * - of which buffers
      - about 2,200
      - about 1,830
-   * - specification's figure (twice the first estimate)
+   * - specification's estimate
+     - 17,000
+     - 9,000
+   * - locked limit (twice the estimate)
      - 34,000
      - 18,000
    * - cell area after synthesis
@@ -1170,9 +1233,10 @@ repaired after the clock tree.
 
 The following figures are still open:
 
-* cell counts: both levels are above their specification figures (by 12%
-  in the partition, 21% at the top) and inside the 1.5 times that the
-  sign-off size check allows. The overrun is not resolved.
+* cell counts: both syntheses are more than twice the specification's
+  estimates and 12% (partition) and 21% (top) above the locked limits,
+  inside the 1.5 times that the sign-off size check allows. The routed
+  counts and their causes are in section Cell count by unit.
 * routed utilization of the partition, against the aim of 52%.
 * the clock tree, insertion and skew, hold repair and the hold-buffer
   share.
@@ -1220,3 +1284,347 @@ The outline is fixed with it, from the routed partition at commit a42778d:
 The routed partition lands 0.9 points above the 52% aim, inside the
 utilization check's band, so the partition keeps the 1.60 mm square that
 the plan derived above. The top's outline follows from it unchanged.
+
+Cell count by unit
+------------------
+
+The specification estimates 17,000 cells for the partition, 9,000 for the
+top's own logic and about 77,000 placed cells for the block. The routed
+block holds about three times as many. The figures in this section are
+read from the final databases of commit 9e7794d (layout of 64a94c8) by
+``make unit-cells`` (``scripts/unit_cells.py``), which groups cells by the
+RTL instance in their hierarchical name. Placed cells are all standard
+cells except fill and decap cells (the kit has no tap cells). SRAMs and
+partitions are counted apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 20 24
+
+   * - Level
+     - Placed cells
+     - Estimate
+     - Cell area
+     - SRAMs
+   * - partition
+     - 49,522
+     - 17,000
+     - 730,487 um2
+     - 4, 602,601 um2
+   * - top, own logic
+     - 29,422
+     - 9,000
+     - 507,386 um2
+     - 1, 57,521 um2
+   * - block, 4 partitions and the top
+     - 227,510
+     - about 77,000
+     - 3,429,332 um2
+     - 17
+
+Registers are flip-flops and clock-gate latches. Flow buffers are the
+buffers that placement, clock-tree and timing repair inserted inside a
+unit. Cells without a unit name are listed by what put them there.
+
+.. list-table:: Partition ``hough_part``
+   :header-rows: 1
+   :widths: 34 12 14 13 13 14
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Registers
+     - Tie cells
+     - Flow buffers
+   * - ``u_conv_engine``
+     - 15,311
+     - 184,951
+     - 780
+     - 745
+     - 1,302
+   * - ``g_lane[0..3].u_vote_lane`` (4)
+     - 10,006
+     - 120,839
+     - 456
+     - 456
+     - 446
+   * - ``u_nms``
+     - 8,223
+     - 147,629
+     - 1,480
+     - 1,477
+     - 914
+   * - ``g_bank[0..3].u_acc_bank`` (4)
+     - 5,133
+     - 78,157
+     - 568
+     - 1,452
+     - 985
+   * - ``u_bank_arbiter``
+     - 2,554
+     - 31,244
+     - 170
+     - 162
+     - 216
+   * - ``u_grp_fifo``
+     - 1,814
+     - 40,978
+     - 406
+     - 392
+     - 235
+   * - ``u_peak_out``
+     - 1,485
+     - 25,656
+     - 235
+     - 219
+     - 222
+   * - ``u_theta_seq`` with ``trig_table``
+     - 1,147
+     - 13,987
+     - 75
+     - 57
+     - 64
+   * - ``u_pass_gather``
+     - 665
+     - 11,275
+     - 98
+     - 96
+     - 111
+   * - ``u_part_config``
+     - 544
+     - 9,829
+     - 96
+     - 0
+     - 101
+   * - ``u_acc_clear``
+     - 156
+     - 2,792
+     - 24
+     - 0
+     - 15
+   * - reset synchronizer and clock gates
+     - 12
+     - 271
+     - 4
+     - 1
+     - 3
+   * - clock tree
+     - 1,466
+     - 53,494
+     -
+     -
+     -
+   * - hold, repair and port buffers outside units
+     - 911
+     - 8,513
+     -
+     -
+     -
+   * - ``hough_part``'s own logic, tie cells and antenna diodes
+     - 95
+     - 873
+     - 5
+     - 2
+     -
+   * - total
+     - 49,522
+     - 730,487
+     - 4,397
+     - 5,059
+     -
+
+.. list-table:: Top ``ebsd_hough``, own logic
+   :header-rows: 1
+   :widths: 34 12 14 13 13 14
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Registers
+     - Tie cells
+     - Flow buffers
+   * - ``u_sorter``
+     - 16,847
+     - 257,986
+     - 2,118
+     - 2,025
+     - 2,303
+   * - of which ``g_stream[0..3].u_fifo`` (4)
+     - 9,495
+     - 158,921
+     - 1,448
+     - 1,408
+     - 1,190
+   * - ``u_regs``
+     - 1,941
+     - 37,277
+     - 355
+     - 0
+     - 343
+   * - ``u_pixel_fifo``
+     - 1,334
+     - 22,711
+     - 202
+     - 192
+     - 168
+   * - ``u_compactor``
+     - 1,210
+     - 18,614
+     - 151
+     - 147
+     - 160
+   * - ``u_sobel``
+     - 1,195
+     - 20,430
+     - 181
+     - 176
+     - 105
+   * - ``u_band_out``
+     - 1,049
+     - 16,184
+     - 132
+     - 130
+     - 193
+   * - ``u_peak_return``
+     - 922
+     - 28,433
+     - 368
+     - 344
+     - 210
+   * - ``u_broadcast``
+     - 862
+     - 21,352
+     - 250
+     - 216
+     - 91
+   * - ``u_mask_threshold``
+     - 845
+     - 11,218
+     - 66
+     - 42
+     - 60
+   * - ``u_reg_bridge``
+     - 566
+     - 10,874
+     - 108
+     - 99
+     - 114
+   * - ``u_pix_in``
+     - 322
+     - 5,899
+     - 51
+     - 16
+     - 50
+   * - ``u_line_buffer``, without its SRAM
+     - 213
+     - 2,845
+     - 16
+     - 142
+     - 55
+   * - reset synchronizers and the sorter's clock gate
+     - 20
+     - 490
+     - 5
+     - 2
+     - 5
+   * - clock tree
+     - 1,015
+     - 42,403
+     -
+     -
+     -
+   * - hold, repair and port buffers outside units
+     - 962
+     - 9,992
+     -
+     -
+     -
+   * - ``ebsd_hough``'s own logic, tie cells and antenna diodes
+     - 119
+     - 678
+     - 0
+     - 8
+     -
+   * - total
+     - 29,422
+     - 507,386
+     - 4,003
+     - 3,539
+     -
+
+The split of the sorter comes from the same script with ``--depth 2``.
+
+Some costs apply to every unit. Every register is a scan flip-flop
+(sg13g2_sdfrbpq). The kit has no flip-flop without a reset or with an
+enable, so a register without reset has its reset pin tied high, and a
+register with an enable takes a multiplexer per bit. The floorplan step
+gives every tied pin a tie cell of its own, which makes 5,059 tie cells in
+the partition (10.2% of its placed cells) and 3,539 at the top (12.0%).
+Placement, the clock tree and timing repair add the buffers in the last
+column and the rows outside units.
+
+The units that hold most of the cells need them for the following
+reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Reason
+   * - ``conv_engine``
+     - The nine coefficient products are formed every cycle, each in two
+       parts from the low 9 and the high 7 or 8 bits of a pre-added tap
+       sum, and the parts are recombined in the next stage so that both
+       stages fit the 8.5 ns cycle. That takes 18 signed multipliers of 8
+       by 9 or 10 bits, four 17-bit pre-adders, six three-operand 20-bit
+       sums, three 28-bit column sums and a five-operand 30-bit output
+       sum, behind four 32-bit bank multiplexers. The 780 registers hold
+       the saved word, the tap sums, the partial sums, the column sums
+       and nine 28-bit delay registers along theta. The engine alone is
+       90% of the partition's estimate.
+   * - ``vote_lane`` (4)
+     - Each lane forms u * C + v * S for its pixel at a new column every
+       cycle. C and S are 16-bit table values, and each product is formed
+       as two partial products of 8 by 8 or 9 bits split at the table's
+       low byte, which are added to 25 bits in the next stage (section
+       Voting pipeline). That is four multipliers and a four-operand
+       adder per lane, with 114 registers. Four lanes are set by the
+       cycle budget, because two take about 107,500 cycles on the
+       all-pixels pattern.
+   * - ``nms``
+     - The row store holds the 47 values of one filtered row at 28 bits
+       with a survivor flag each, 1,363 bits that all shift by one place
+       for every cell that arrives. Each bit is a scan flip-flop with a
+       hold multiplexer and a tie cell, so the store takes about three
+       cells per bit. Four 28-bit comparators decide the flags, and a
+       fifth compares each value with the floor.
+   * - ``acc_bank`` (4)
+     - Each bank holds the 32-bit read register at the macro's pins, the
+       two last written words for forwarding, the vote pipeline, two
+       9-bit word compares, a three-way 32-bit forwarding multiplexer and
+       a 16-bit saturating adder. Its tie cells outnumber its registers
+       (1,452 against 568 in four banks) because each unused BIST and
+       test input of the macro has a tie cell of its own.
+   * - ``sorter``
+     - The four peak FIFOs hold one 44-bit entry per credit, eight each,
+       so that they cannot overflow over the credit round trip (Design
+       review, row 7). In scan flip-flops with hold multiplexers and tie
+       cells, read through an eight-way multiplexer each, they take 9,495
+       cells. The insertion list holds twelve 43-bit entries and ranks a
+       candidate against all twelve in one cycle, which takes twelve
+       43-bit comparators and a multiplexer in front of every entry bit.
+       The sorter alone is nearly twice the top's estimate.
+
+No logic is added to reach a size and no function is removed. A later
+area recovery would come from these places:
+
+* the tie cells of both levels (23,775 in the block), if one tie cell
+  served several nearby pins.
+* storage in flip-flops with hold multiplexers: the row store of ``nms``,
+  the sorter's peak FIFOs, ``grp_fifo``, ``peak_out`` and the top's
+  ``u_pixel_fifo``.
+* the arithmetic of ``conv_engine`` and the vote lanes, which holds the
+  largest share of the partition's logic.
+* the clock tree and the buffers that the flow inserts, which the tables
+  list in their last column and in the rows outside units.

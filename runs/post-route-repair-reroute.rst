@@ -1,0 +1,148 @@
+Post-route repair: second route
+===============================
+
+The post-route repair stage (``make hough_part-eco``, ``make
+ebsd_hough-eco``) routes the level again only when its extracted route
+misses a limit in a sign-off mode. Both levels pass through unchanged
+today, but the stage must stay safe for a later ECO. In the trials of the
+run record "Post-route repair", each second route opened kept clock
+trunks, which only sign-off's routing check found.
+
+Cause
+-----
+
+The detailed router, run on a routed level, rewrites routed nets wherever
+it mends a violation, not only the changed nets. The trial database of
+the partition with the trunks' rule taken off for the route and the kept
+cells locked (15 changed nets) was compared net by net with its input:
+
+* 335 nets that the repair did not change had new wires, 312 of them
+  trunk nets;
+* every one of those 312 trunks had lost its double width on Metal4 and
+  Metal5, although the rule was put back on the net after the route;
+* one trunk was left open (``clknet_3_5_0_clk_regs``): its Metal5 span
+  from (1226.2, 1264.0) to (1281.8, 1264.4) was removed and not replaced.
+
+With the rule left on, the same kind of pass opened 50 trunks. The guides
+of the kept nets were all present (the stage counts them), the kept cells
+did not move, and fill cells carry no pins, so none of these caused the
+opens. The narrowed trunks break no rule, so sign-off's routing check
+passes them.
+
+Fix
+---
+
+``flow/eco_route.tcl`` now holds every trunk net (any net with a
+non-default rule) out of the router's reach. Its wire is detached, drawn
+again as special wires with the same shapes, vias and patches, and the
+net is made special for the route, so the router takes it as fixed. Its
+guides are cleared, because the router still reads a special net's guides
+and stops on them (``[ERROR DRT-0218] Guide is not connected to design``).
+A trunk with Metal1 or Metal2 wire over a cell of a changed net is routed
+again instead, with its rule, on its first guides. After the route and the
+antenna passes the special wires are removed and the original wires are
+attached again. The stage stops if the router leaves a violation
+(``FLW-0068``).
+
+Holding every kept net was tried first. The router could then not mend 18
+Metal2 shorts beside the new cells, and with nets over those cells
+released, still 31 Metal2 spacing faults. Widening the held trunk wires by
+the rule's extra spacing gave 256 violations in the first pass, against
+kept wires that already stand closer than double spacing.
+
+The stage then checks the written ``6_1_fill.odb`` with
+``flow/eco_opens.tcl``. Every signal and clock net must join all its pins
+through its wires, vias and the router's patches, every net that carries a
+non-default rule in ``5_route.odb`` must carry the same rule, and none of
+its wires on a layer that the rule widens may be narrower than the rule.
+On a fault it stops with ``FLW-0071`` and lists the nets in
+``5_eco_route_check.rpt``. The same check runs alone as ``make ... eco-check
+ECO_CHECK_ODB=FILE``.
+
+Check
+-----
+
+=============================================== ========= ===== ==========
+Database                                        open nets lost  narrowed
+                                                          rules trunks
+=============================================== ========= ===== ==========
+partition, route (``base/5_route.odb``)         0         0     0
+top, route (``base/5_route.odb``)               0         0     0
+partition, trial with the rule taken off        1         0     312
+partition route, one wire destroyed and one     1         1     0
+rule taken off
+=============================================== ========= ===== ==========
+
+The second trial's open is the one that sign-off's routing check reported
+(``clknet_3_5_0_clk_regs``). The damaged copy was made from the
+partition's route with::
+
+    read_db build/hough_part/results/ihp-sg13g2/hough_part/ecofix/5_route.odb
+    set block [ord::get_db_block]
+    odb::dbWire_destroy [[$block findNet clknet_3_5_0_clk_regs] getWire]
+    [$block findNet clknet_3_4_0_clk_regs] setNonDefaultRule NULL
+    write_db build/ecofix/part_broken.odb
+
+and the check failed on it, exit status 2 from make::
+
+    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/hough_part/config.mk WORK_HOME=build/hough_part \
+      FLOW_VARIANT=ecofix eco-check ECO_CHECK_ODB=build/ecofix/part_broken.odb
+    [INFO FLW-0070] eco: 49416 signal and clock nets, 1 open; 315 nets with a non-default rule, 1 lost, 0 narrowed (build/ecofix/part_broken.odb)
+    [ERROR FLW-0071] eco: 1 open nets, 1 lost rules and 0 narrowed ruled nets in build/ecofix/part_broken.odb, listed in ...
+    open clknet_3_5_0_clk_regs 3 pieces
+    rule clknet_3_4_0_clk_regs clock_trunk: lost
+
+The check takes 20 s on the partition.
+
+Forced repair
+-------------
+
+``ECO_HOLD_MARGIN`` (ns) forces the repair with that hold margin on a
+route that passes. It is for trials only. With 0.09 ns on copies of both
+routed levels (build variant ``ecofix``)::
+
+    ECO_HOLD_MARGIN=0.09 make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/hough_part/config.mk \
+      WORK_HOME=build/hough_part FLOW_VARIANT=ecofix NUM_CORES=4 eco-route
+
+======================================= ==================== ====================
+Figure                                  hough_part           ebsd_hough
+======================================= ==================== ====================
+hold buffers inserted                   21                   7
+other repairs                           5 fanout buffers,    1 fanout buffer,
+                                        1 cell resized       2 cells resized
+changed nets routed                     51                   20
+trunk nets held                         314                  343
+trunk nets routed again                 1                    1
+======================================= ==================== ====================
+
+=============================== ============================ ============================
+Router                          hough_part                   ebsd_hough
+=============================== ============================ ============================
+violations, first pass          134                          130
+violations, last pass           0 (7th pass)                 1 Metal2 spacing, from the
+                                                             6th pass on
+end                             crash on writing the access  stopped by FLW-0068 after the
+                                points (below)               last pass
+=============================== ============================ ============================
+
+Open items
+----------
+
+The second route has not yet produced a database on either level, so
+sign-off's routing and lvs checks, the final step and the GDS were not run
+on the forced repair. The partition's route ended on a crash of the router
+after its last pass, while it wrote the pin access points back::
+
+    [INFO DRT-0267] cpu time = 00:09:31, elapsed time = 00:03:43, memory = 2027.09 (MB), peak = 2331.12 (MB)
+    Signal 11 received
+     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*)
+     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*)
+
+Its cause is not known. The held special nets are the one new condition,
+and ``detailed_route -no_pin_access`` was not tried. The top's last
+violation is a Metal2 spacing fault at (3557.5, 1706.4) between the held trunk ``clknet_1_1_3_clk`` and
+``clknet_leaf_153_sorter_clk`` (a kept net that the router rewrote),
+which the router cannot mend while the trunk is fixed. Until the second
+route is shown whole at both levels, the stage fails rather than writing
+a broken database. The router's crash or a violation stops it, and the
+check stops it on any open, lost rule or narrowed trunk.

@@ -48,13 +48,14 @@ minutes (top whole run at -j 4), plus about 10 minutes of own checks.
 | Channels between partitions | <= 40 um | 39.68 um | `make partition-channels` on the routed top, commit 64a94c8 |
 | Routing overflow / DRC violations | 0 | 0 / 0 at both levels (router); partition DRC deck with the extra rules passes; top DRC deck (main rules) passes | flow, sign-off drc |
 | Power, workload activity | reported | partition 48.5 mW, top 215.9 mW (sign-off's figure for the top at its workload) | sign-off power, commit 64a94c8 |
-| IR drop | <= 1.5% per level | ir check passes at both levels | sign-off |
+| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.092% (1.10 mV), VSS 0.107% (1.29 mV); top VDD 0.105% (1.26 mV), VSS 0.113% (1.36 mV); both levels VDD 0.197%, VSS 0.220% | `make ir-drop` on the whole sign-off runs of the final databases of commit 9e7794d (layout of 64a94c8) |
 | Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top`, commit 64a94c8 |
 | Sustained throughput, recorded-pattern workload | <= 60,000 cycles per pattern | 39,564 (51.2% of masked pixels vote) | bench run `workload` |
 | All pixels voting / strided worst case | reported | 57,363 / 19,924 cycles | bench runs `allvote`, `strided` |
 | LANES 2 and 3 against the model | pass | pass: 107,507 and about 74,000 cycles | `make lanes` |
-| Partition cells (planned size) | 34,000 | 39,824 at synthesis, inside the size check's 1.5 times | sign-off size |
-| Top's own cells (planned size) | 18,000 | 21,826 (about 19,996 without buffers) | `make ebsd_hough-synth` |
+| Partition cells, estimate 17,000 | 34,000 at synthesis (locked ceiling) | 49,522 placed; 39,824 at synthesis, of which the size check counts 37,447 (at most 1.5 times the ceiling) | `make unit-cells` and sign-off size, final databases of commit 9e7794d (layout of 64a94c8) |
+| Top's own cells, estimate 9,000 | 18,000 at synthesis (locked ceiling) | 29,422 placed; 21,821 at synthesis, of which the size check counts 19,974 | as above |
+| Block cells, estimate about 77,000 placed | reported | 227,510 placed (29,422 + 4 x 49,522), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit | `make unit-cells`, as above |
 | RTL coverage, lines and branches | 90% | 99.9% and 99.4% | `signoff run --only coverage` |
 | Mutants | 85% all, 70% control | 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --only mutants` |
 
