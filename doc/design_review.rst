@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone, independently of its
 writing. Each row below is a concrete case that was worked through the
 plan and shown to fail. The plan was then changed as stated, and the named
 test or run covers the case. Rows 12 to 14 come from a second review of the
-corrected plan. The bench runs named below are those of the top-level
+corrected plan, and rows 15 to 21 from a review of the clock trunk routing
+(section Clock structure of the plan) as first proposed, with partition
+clock taps and the trunk pass inside the route stage. The bench runs named below are those of the top-level
 bench (workload, allvote, strided, regs, backpressure with two seeds,
 framing, wrap, reset_core, reset_reg, reset_min and conflict), ``make
 lanes`` runs the partition bench at ``LANES`` = 2 and 3, and
@@ -173,3 +175,77 @@ the scripts named below on the routed levels.
        greater wins, then the lower unwrapped local column, then the lower
        bin within one column.
      - wrap
+   * - 15
+     - Proposed taps gave each partition clock pin its own copy of the
+       buffer that drove it, after the tree builder had balanced the tree.
+       Placement estimates at the slow corner put ``u_part3/clk`` 55 ps
+       later and ``u_part0/clk`` and ``u_part1/clk`` 69 and 100 ps earlier,
+       and the sorter's branch 71 ps later. Flat skew at slow was 0.678 ns
+       against 0.7 ns with a ``u_part3`` register latest, so the taps
+       alone would take it to about 0.73 ns.
+     - serious
+     - The taps were withdrawn. The tree stays as the builder made it, and
+       the nets into the partition pins take the trunk rule and the trunk
+       pass, which hold them to Metal4 and Metal5 whatever their guides.
+     - ``make flat-timing`` (skew, insertion and hold across the edge at
+       both corners)
+   * - 16
+     - Trunks routed first were left as ordinary routed nets while the
+       stock router mended its violations around them. In a trial it took
+       2,173 um of partition trunk down to Metal2 and Metal3, more than
+       with no trunk pass (784 um).
+     - serious
+     - The route stage holds the trunks as fixed special wiring and gives
+       the wires back after the route (``flow/trunk_hold.tcl``,
+       ``flow/trunk_release.tcl``). Any router violation other than those
+       within a held trunk's own boxes stops the stage.
+     - ``make clock-trunk`` on both routed levels, sign-off routing
+   * - 17
+     - The router keeps its via access layer from one call to the next in
+       a session. A trunk pass inside the route stage left the stock pass
+       with via access on Metal4, which reached 10% of its first iteration
+       in 5 minutes instead of 6 seconds.
+     - serious
+     - The trunk pass runs at the end of the global-route stage, and the
+       route stage routes in a session of its own.
+     - route times in the run table
+   * - 18
+     - The clock trunk check took the trunk to be the nets that carry the
+       rule, so a trunk net without it passed unseen (the net into the
+       sorter's clock gate, among others), and widths were printed but
+       not judged.
+     - serious
+     - The check finds the trunk from the tree and fails on a trunk net
+       without the rule and on trunk wire on Metal4 or Metal5 narrower
+       than the rule. Double spacing toward nets routed after the trunks
+       is not measured, and the route keeps only the layer's own spacing
+       there (plan, section Clock structure).
+     - ``make clock-trunk``, which found 2 of 317 partition trunk nets
+       without the rule on the layout of commit 64a94c8
+   * - 19
+     - The post-route repair released trunk nets with wire near a changed
+       cell and buffered clock nets over a slew limit with a new net
+       without the rule, and the stock router then routed them on Metal2
+       to Metal5.
+     - serious
+     - The repair holds every trunk net while the changed nets reroute,
+       and ``flow/eco_opens.tcl`` fails the stage on an open net, a lost
+       rule or a narrowed trunk. A forced reroute has not yet produced a
+       whole database (run record "Post-route repair: second route"), so
+       this stays open.
+     - ``make LEVEL-eco`` on a level that misses, not yet shown
+   * - 20
+     - The net from a proposed tap to its partition pin was declared a leaf
+       and, 7.1 to 8.9 um long, lay beyond the 3.78 um pin reach without
+       the rule.
+     - minor
+     - Withdrawn with the taps (row 15). The nets into partition pins
+       carry the rule.
+     - ``make clock-trunk``
+   * - 21
+     - The tap script destroyed a buffer inside a loop over every
+       instance taken before the loop, and later asked the destroyed
+       instance for its master.
+     - minor
+     - Withdrawn with the taps (row 15).
+     - none needed
