@@ -7,9 +7,9 @@
 # (DRT-0218), so those are cleared, and it crashed writing access points
 # for the pins of special nets, so the access points are found here, with
 # every net still ordinary, and the route reads them (-no_pin_access).
-# The router wired the held net of the clk port all the same, so nets
-# with a port stay ordinary. flow/trunk_release.tcl gives the wires back
-# after the route.
+# The router wired the held nets of the clk port and of a clock gate's
+# output all the same, so nets with a port or driven by a clock gate stay
+# ordinary. flow/trunk_release.tcl gives the wires back after the route.
 pin_access
 source flow/eco_opens.tcl
 set block [ord::get_db_block]
@@ -18,6 +18,8 @@ foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
   if {[llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_slgcp_* [[[$driver getInst] getMaster] getName]]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     utl::error FLW 49 "clock trunk [$net getName] has no wire before the route"

@@ -32,9 +32,13 @@ foreach {net wire} $::trunks_held {
   }
   $net clearSpecial
   if {[$net getWire] ne "NULL"} {
-    utl::error FLW 51 "the router wired the held clock trunk [$net getName]"
+    utl::warn FLW 51 "the router wired the held clock trunk [$net getName], and that wire is dropped"
+    odb::dbWire_destroy [$net getWire]
   }
   $wire attach $net
+  if {[eco_net_pieces $net] > 1} {
+    utl::error FLW 55 "clock trunk [$net getName] is open after the route"
+  }
 }
 utl::info FLW 52 "[expr {[llength $::trunks_held] / 2}] clock trunk nets given back their wires"
 
