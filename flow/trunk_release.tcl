@@ -1,8 +1,10 @@
 # router violations
 # A held trunk drawn as separate special boxes shows spacing faults
 # between its own boxes at each jog, which its routed wire does not have
-# (153 in the partition's trial). Those are set apart, and any other
-# violation stops the stage.
+# (153 in the partition's trial). Those are set apart. The router also
+# routes each held trunk again, and that wire is dropped. Shorts between a
+# held trunk and another net (11 in the first full build) are mended by a
+# further pass with the trunks ordinary again.
 set held_names [dict create]
 foreach {net wire} $::trunks_held {
   dict set held_names [$net getName] 1
@@ -21,9 +23,6 @@ while {[gets $report line] >= 0} {
 }
 close $report
 utl::info FLW 53 "router violations: $own within a held trunk's own boxes, $other others"
-if {$other > 0} {
-  utl::error FLW 54 "the route left $other violations, see $::env(REPORTS_DIR)/5_route_drc.rpt"
-}
 
 # trunks back
 foreach {net wire} $::trunks_held {
@@ -41,6 +40,15 @@ foreach {net wire} $::trunks_held {
   }
 }
 utl::info FLW 52 "[expr {[llength $::trunks_held] / 2}] clock trunk nets given back their wires"
+read_guides $::env(RESULTS_DIR)/route.guide
+
+# violations beside the trunks
+set rerouted 0
+if {$other > 0} {
+  pin_access
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -droute_end_iter 12 -verbose 1 -no_pin_access
+  set rerouted 1
+}
 
 # antennas
 # The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT),
@@ -51,4 +59,8 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
   pin_access
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_antenna_drc.rpt -droute_end_iter 12 -verbose 1 -no_pin_access
+  set rerouted 1
+}
+if {$rerouted && [drt::detailed_route_num_drvs] > 0} {
+  utl::error FLW 54 "the route left [drt::detailed_route_num_drvs] violations after the trunks were given back"
 }
