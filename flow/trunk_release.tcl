@@ -51,16 +51,11 @@ if {$other > 0} {
 }
 
 # antennas
-# The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT),
-# because in a trial the router wired a held trunk (clk) during it. With
-# the trunks ordinary again, diodes and another pass of the router mend
-# what is left.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  pin_access
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_antenna_drc.rpt -droute_end_iter 12 -verbose 1 -no_pin_access
-  set rerouted 1
-}
+# The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT).
+# In a trial the router wired a held trunk (clk) during it, and in the
+# first full build the router found 34 trunk nets broken (DRT-0206) after
+# its diodes. Antennas are repaired after global
+# routing, and sign-off's antenna check judges what is left.
 if {$rerouted && [drt::detailed_route_num_drvs] > 0} {
   utl::error FLW 54 "the route left [drt::detailed_route_num_drvs] violations after the trunks were given back"
 }
