@@ -1098,6 +1098,60 @@ path into and out of a partition, about 600 cells or 0.3% of cell area,
 and the flat-timing script checks hold across the edge at both corners.
 With the SRAM inputs, hold cells then take about 2% against the 10% cap.
 
+Thinnest margins
+~~~~~~~~~~~~~~~~
+
+On the layout of commit 64a94c8 the thinnest margins came from the paths
+below. The figures are sign-off's (extracted, with the end-of-life
+derates) and, for the flat rows, ``make flat-timing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Figure
+     - Slack
+     - Worst path and cause
+   * - partition setup, slow
+     - +0.044 ns
+     - ``g_bank[1].u_acc_bank/u_sram/u_macro`` to
+       ``g_bank[1].u_acc_bank/read_data[7]``, the SRAM read (section SRAM
+       read path), fixed by the macro's access time
+   * - partition hold, fast
+     - +0.060 ns
+     - ``g_bank[0].u_acc_bank/weight_2[0]`` into the SRAM's inputs
+       (section SRAM input hold)
+   * - top hold, fast
+     - +0.036 ns
+     - ``u_peak_return/far_data[143]`` to
+       ``u_sorter/g_stream[3].u_fifo/storage[1][40]``, inside the top
+   * - flat hold, fast
+     - +0.014 ns
+     - ``u_pix_in/pix_tready`` to the ``pix_tready`` port. The port's
+       budget counts from the mean clock arrival, which flat timing takes
+       over every register of the block, partitions included, and which
+       lies later than the top's own.
+   * - flat hold into a partition, fast
+     - +0.280 ns
+     - ``u_peak_return/part_pk_credit[2]`` to
+       ``u_part2/u_peak_out/pk_credit_q``
+   * - flat hold out of a partition, fast
+     - +0.241 ns
+     - ``u_part2/u_peak_out/pk_data[22]`` to
+       ``u_peak_return/far_data[108]``
+   * - flat setup into / out of a partition, slow
+     - +3.098 / +4.481 ns
+     - ``u_broadcast/grp_data[270]`` to ``u_part3/u_grp_fifo/grp_data_q[57]``,
+       and ``u_part3/u_grp_fifo/grp_credit`` to ``u_broadcast/credit_far[3]``
+
+Hold across the partition edge is therefore not the thin figure: it
+keeps 0.24 ns at fast in both directions with the end-of-life derates
+applied (section Partition ports). The flat figure of
++0.014 ns is a port budget measured from a later reference than the
+top's. The partition's setup margin is the SRAM's access time, which the
+structure cannot shorten. The figures of the clean-checkout build are in
+the run record "Clean-checkout sign-off".
+
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
