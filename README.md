@@ -15,23 +15,33 @@ notch, not the top's own cells.
 
 ## Status
 
-Both levels are **signed off**: the whole `signoff run`, with `--record`, gives SIGNOFF PASS on `hough_part` (28
-checks passed, DRC with the kit's extra rules included) and then on `ebsd_hough` (30 checks passed), on the layout of
-commit 64a94c8 in both modes (`func`, `shift`) and all three corners. The top's DRC ran the kit's main rules with the
-partitions and SRAMs as black boxes and left out the extra rules (`[decks] extra_rules = false`, as sign-off's release
-does above 10,000 cells: each extra pass took about an hour and 15 GB at the top, and one was ended by the out-of-memory
-killer in an earlier run). RTL freeze is declared at commit ae9406a, with the outline in `doc/plan.rst` (section RTL
-freeze and outline).
+The layout of commit 64a94c8 is **signed off**: the whole `signoff run`, with `--record`, gives SIGNOFF PASS on
+`hough_part` (28 checks passed, DRC with the kit's extra rules included) and then on `ebsd_hough` (30 checks passed) in
+both modes (`func`, `shift`) and all three corners. The top's DRC ran the kit's main rules with the partitions and SRAMs
+as black boxes and left out the extra rules (`[decks] extra_rules = false`, as sign-off's release does above 10,000
+cells). RTL freeze is declared at commit ae9406a, with the outline in `doc/plan.rst` (section RTL freeze and outline);
+the outline is now also a goal on the die area at both levels.
 
-One item stays open in `signoff/pending`, from the project's own checks:
+Two items stand in `signoff/pending`:
 
-* clock trunk: trunk wire below Metal4 away from pins, partition 784.2 um (longest 27.6 um on Metal3), top 3,435.6 um
-  (longest 897.3 um on Metal3, `clknet_1_1_3_clk`). Global routing gives that top net 1,685 um of Metal3 guides although
-  its clock layers are Metal4 and Metal5; it is not fixed.
+* clock trunk (own check): on the layout of 64a94c8, trunk wire below Metal4 away from pins, partition 784.2 um and top
+  3,435.6 um. The flow now routes the trunks alone on Metal4 and Metal5 at the end of global routing and holds them
+  while the other nets are routed (`doc/plan.rst`, section Clock structure; run record "Clock trunk routing"). In a
+  partition trial the routed trunks had no wire below Metal4.
+* antenna_hierarchy (a gap of the tool): sign-off's antenna check reads the partition through its abstract, which carries
+  no antenna values, so it cannot see the gates behind a partition pin. `make antenna-strict` stands in for it: it runs
+  a stricter copy of the kit's antenna deck, made at run time, on the merged top GDS, which credits a diode or driver to
+  a gate only from the layer that joins them. A net fails above a cumulative metal ratio of 220 (the deck's 200 plus
+  10%), at a cumulative via ratio of 20, or on any other antenna rule. Before the edge diodes the top had 35 nets over
+  220 (worst 401.4, at Metal4) and the partition none at 200. The top flow now places 652 diodes beside the partition
+  inputs and the gates that partition outputs drive, before global routing.
 
-`make signoff` rebuilds everything and runs it all, but was not run end to end from a clean checkout; its pieces took
-about 38 minutes (partition flow), 27 minutes (top flow), 81 minutes (partition whole run, 73 of them in DRC) and 36
-minutes (top whole run at -j 4), plus about 10 minutes of own checks.
+The post-route repair (`make LEVEL-eco`) passes a route that meets every sign-off mode unchanged. When it must reroute,
+it holds the clock trunks and checks the written database for opens and lost rules (`flow/eco_opens.tcl`), but a forced
+reroute has not yet produced a whole database (run record "Post-route repair: second route"), so a late ECO is open work.
+
+A clean-checkout `make signoff` at the flow of this session is recorded in `runs/` when it has run; until then the
+figures below are those of the layout of 64a94c8.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,7 +67,7 @@ minutes (top whole run at -j 4), plus about 10 minutes of own checks.
 | Top's own cells, estimate 9,000 | 18,000 at synthesis (locked ceiling) | 29,422 placed; 21,821 at synthesis, of which the size check counts 19,974 | as above |
 | Block cells, estimate about 77,000 placed | reported | 227,510 placed (29,422 + 4 x 49,522), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit | `make unit-cells`, as above |
 | RTL coverage, lines and branches | 90% | 99.9% and 99.4% | `signoff run --only coverage` |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --only mutants` |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30) and 90% (18 of 20) with both benches; as a release counts them (the design's bench alone) 86.7% (26 of 30) and 90% | `signoff run --only mutants`; the release count with a copy of the configuration without the second bench (run record "Mutants: third run") |
 
 Figures of the top that rest on the partition's abstract views are estimates; flat timing reads the partitions' own
 netlists and parasitics. The runs and their records are in `runs/`; the last is "Post-route repair".
@@ -95,11 +105,11 @@ synthesizes the top, and runs `signoff run --early` on both levels. It ends with
 
 `make signoff` rebuilds both levels to GDS, runs the whole `signoff run` on the partition and then on the top, and runs the
 project's own checks on the final databases: flat timing (`make flat-timing`), scan shift (`make scan-shift-part
-scan-shift-top`), clock trunk (`make clock-trunk`), utilization, hold share, channels and the four-state reset simulation
-(`make checks`). It runs outside CI and takes a few hours, most of it in the DRC deck. Each own check has a `*-fails`
+scan-shift-top`), clock trunk (`make clock-trunk`), the strict antenna deck (`make antenna-strict`), utilization, hold share,
+channels and the four-state reset simulation (`make checks`). It runs outside CI and takes a few hours, most of it in the DRC deck. Each own check has a `*-fails`
 target that shows it failing on a bad input.
 
 Other targets: `make place` and `make final` (both levels through placement or to GDS), `make hough_part-final`,
 `make ebsd_hough-final`, `make checks-fails`, `make hough_part-timing ebsd_hough-timing`,
 `make check-floorplan`, `make early-hough_part early-ebsd_hough`, `make cases`, `make model-check`, `make bench`, `make lanes`,
-`make pictures`. Stages rerun only when the content of what they read changes. `build/` may be a link to a cache folder.
+`make pictures`, `make corridor-picture`, `make unit-cells`, `make ir-drop`. Stages rerun only when the content of what they read changes. `build/` may be a link to a cache folder.
