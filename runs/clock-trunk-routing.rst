@@ -86,8 +86,19 @@ nets into clock gates and partition pins (317 nets in the partition, 345
 at the top). The trunks are routed alone on Metal4 and Metal5 at the end
 of the global-route stage (``flow/trunk_route.tcl``), and the route stage
 holds them, except nets with a port, while the other nets are routed
-(``flow/trunk_hold.tcl``, ``flow/trunk_release.tcl``). The figures of the
-full build are in the run record "Clean-checkout sign-off".
+(``flow/trunk_hold.tcl``, ``flow/trunk_release.tcl``). 
+
+In the clean-checkout build the held route left 11 Metal2 shorts between
+held trunks and other nets, besides 99 faults within held trunks. The
+pass that mended them with the trunks ordinary again started from 110
+violations and routed much of the trunk again, so the routed partition has
+2,140.5 um of trunk below Metal4 away from pins (longest 50.6 um on Metal3,
+``clknet_4_14_0_sweep_clk``), worse than before. Holding the trunks is
+sound only if the held route leaves no violation beside them, which needs
+the shorts at the trunks' via stacks prevented rather than mended, for
+example by blocking Metal2 around each held via stack. That is the next
+work. The figures of the full build are in the run record
+"Clean-checkout sign-off".
 
 Not checked
 -----------
