@@ -168,6 +168,29 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 
      - `mutants-third-run`_
 
+   * - 14
+     - hough_part
+     - 6650151
+     - post-route repair (failed)
+     - +0.041
+     - 
+     - -0.000
+     - 0
+     - 0
+     - 
+     - `clean-checkout-signoff`_
+   * - 15
+     - hough_part (trials)
+     - after 9e7794d
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `clock-trunk-routing`_
+
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
 .. _top-first-placement: top-first-placement.rst
@@ -178,3 +201,6 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _top-first-route: top-first-route.rst
 .. _post-route-repair: post-route-repair.rst
 .. _mutants-third-run: mutants-third-run.rst
+.. _clean-checkout-signoff: clean-checkout-signoff.rst
+.. _clock-trunk-routing: clock-trunk-routing.rst
+.. _post-route-repair-reroute: post-route-repair-reroute.rst

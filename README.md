@@ -40,8 +40,12 @@ The post-route repair (`make LEVEL-eco`) passes a route that meets every sign-of
 it holds the clock trunks and checks the written database for opens and lost rules (`flow/eco_opens.tcl`), but a forced
 reroute has not yet produced a whole database (run record "Post-route repair: second route"), so a late ECO is open work.
 
-A clean-checkout `make signoff` at the flow of this session is recorded in `runs/` when it has run; until then the
-figures below are those of the layout of 64a94c8.
+`make signoff` from a clean checkout does not pass at this commit. Run at commit 6650151 (run record "Clean-checkout
+sign-off"), it stopped in the partition's post-route repair after 37 minutes: the extracted route missed hold by under a
+picosecond in both modes, and the rerouting repair left 37 clock trunk nets broken (`DRT-0206`). Its partition route also
+had 2,140.5 um of trunk below Metal4, because the pass that mends shorts beside the held trunks routes them again. No
+level reached its sign-off run in that build, so the layout that signs off is still that of 64a94c8, built by that
+commit's flow, and every figure below is of that layout unless it names another run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
