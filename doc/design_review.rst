@@ -197,8 +197,9 @@ the scripts named below on the routed levels.
      - serious
      - The route stage holds the trunks as fixed special wiring and gives
        the wires back after the route (``flow/trunk_hold.tcl``,
-       ``flow/trunk_release.tcl``). Any router violation other than those
-       within a held trunk's own boxes stops the stage.
+       ``flow/trunk_release.tcl``). In the clean-checkout build the pass
+       that mended 11 shorts beside the held trunks routed them again
+       (2,140.5 um below Metal4), so this stays open.
      - ``make clock-trunk`` on both routed levels, sign-off routing
    * - 17
      - The router keeps its via access layer from one call to the next in

@@ -757,6 +757,11 @@ nets routed after the trunks keep the layer's own spacing from them, so
 the double spacing holds between trunk wires and toward the grid, not
 toward every later net.
 
+In the clean-checkout build of commit 6650151 this did not yet hold. The
+held route left 11 shorts beside the trunks, and the pass that mended
+them with the trunks ordinary again routed them anew, leaving 2,140.5 um
+of partition trunk below Metal4 (run record "Clean-checkout sign-off").
+
 Pin access is the via stack from a Metal1 pin up to Metal4 and any wire
 below Metal4 that lies within one cell row (3.78 um) of the pin's box. One
 row leaves room for the stack and for the step to a free Metal4 track at
