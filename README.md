@@ -22,7 +22,7 @@ as black boxes and left out the extra rules (`[decks] extra_rules = false`, as s
 cells). RTL freeze is declared at commit ae9406a, with the outline in `doc/plan.rst` (section RTL freeze and outline);
 the outline is now also a goal on the die area at both levels.
 
-Two items stand in `signoff/pending`:
+Three items stand in `signoff/pending`: the two below, and `clean_signoff` (the clean-checkout run, further down).
 
 * clock trunk (own check): on the layout of 64a94c8, trunk wire below Metal4 away from pins, partition 784.2 um and top
   3,435.6 um. The flow now routes the trunks alone on Metal4 and Metal5 at the end of global routing and holds them
