@@ -20,20 +20,11 @@ load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# hold the trunks
-# The detailed router rewrites any routed net near a violation that it
-# mends. In trials it opened clock trunks with their rule on, and with the
-# rule off it opened one and redrew 312 of 315 trunks at single width,
-# while the other nets that it rewrote stayed whole. So each kept net with
-# a non-default rule becomes special for the route, its wire detached and
-# drawn again as special wires, which the router leaves alone. The
-# router still reads a special net's guides and stops on them
-# (DRT-0218), so held nets lose their guides. Holding every kept net left
-# Metal2 spacing faults beside the new cells that the router could not
-# mend (31 in the partition's trial).
-# access points found with every net still ordinary, since the router
-# crashed writing them for the pins of held nets
-pin_access
+# the trunks
+# The route stage leaves every clock trunk's wire FIXED
+# (flow/trunk_hold.tcl), which the router routes around and never rips up;
+# as ordinary ROUTED wires, trials opened trunks with their rule on and,
+# with the rule off, redrew 312 of 315 trunks at single width.
 
 set changed_nets [dict create]
 foreach name [split $changed "\n"] {
@@ -94,34 +85,17 @@ proc eco_over_cells {shapes cell_bins bin} {
   return 0
 }
 
-set held {}
 set released 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  set shapes [eco_wire_shapes $wire]
-  if {[eco_over_cells $shapes $cell_bins $bin]} {
+  if {[eco_over_cells [eco_wire_shapes $wire] $cell_bins $bin]} {
     odb::dbWire_destroy $wire
     incr released
-    continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape kind via x y
-      odb::dbSBox_create $swire $via $x $y NONE
-      continue
-    }
-    lassign $shape kind layer x1 y1 x2 y2
-    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  lappend held $net $wire
 }
-utl::info FLW 65 "eco: [expr {[llength $held] / 2}] trunk nets held, $released trunk nets over the changed cells routed again"
+utl::info FLW 65 "eco: $released trunk nets over the changed cells routed again"
 
 set args ""
 append_env_var args dbProcessNode -db_process_node 1
@@ -132,27 +106,15 @@ append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 -no_pin_access {*}$args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
 
 # The rerouted nets can break antenna rules (one net in the partition's
 # trial); diodes and another pass of the router mend them.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 -no_pin_access {*}$args
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
 }
 set violations [drt::detailed_route_num_drvs]
-
-# kept nets back
-foreach {net wire} $held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 67 "eco: the router wired the held net [$net getName]"
-  }
-  $wire attach $net
-}
 
 if {$violations > 0} {
   utl::error FLW 68 "eco: $violations routing violations left, see $::env(REPORTS_DIR)/5_eco_route_drc.rpt"

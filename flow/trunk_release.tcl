@@ -1,61 +1,87 @@
-# router violations
-# A held trunk drawn as separate special boxes shows spacing faults
-# between its own boxes at each jog, which its routed wire does not have
-# (153 in the partition's trial). Those are set apart. The router also
-# routes each held trunk again, and that wire is dropped. Shorts between a
-# held trunk and another net (11 in the first full build) are mended by a
-# further pass with the trunks ordinary again.
-set held_names [dict create]
-foreach {net wire} $::trunks_held {
-  dict set held_names [$net getName] 1
-}
-set own 0
-set other 0
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-while {[gets $report line] >= 0} {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  set names [regexp -all -inline {net:(\S+)} $sources]
-  if {[llength $names] == 2 && [dict exists $held_names [lindex $names 1]]} {
-    incr own
-  } else {
-    incr other
-  }
-}
-close $report
-utl::info FLW 53 "router violations: $own within a held trunk's own boxes, $other others"
+# trunks after the route
+# The router cannot mend a short between a FIXED trunk and another net
+# beside it (5 sites, 10 shorts, in the partition's trial: a trunk's own
+# Metal2 run from its driver to a leaf buffer in the next row, over a
+# flop's pin). Retyped ROUTED and mended in place, one of five such trunks
+# came out of the router open, as rerouting kept NDR nets has done before;
+# so the trunks named in a violation lose their whole wire and are routed
+# again from their guides as ordinary nets, then FIXED again and listed.
+# The clock trunk check judges their layers. Every other held trunk must
+# come out of the route as it was drawn (same shapes, FIXED, one piece with
+# its pins), else the stage fails.
+set block [ord::get_db_block]
 
-# trunks back
-foreach {net wire} $::trunks_held {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
+proc trunk_violation_nets {report} {
+  set names {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $::trunks_held $name]} {
+        lappend names $name
+      }
+    }
   }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    utl::warn FLW 51 "the router wired the held clock trunk [$net getName], and that wire is dropped"
+  close $in
+  return [lsort -unique $names]
+}
+
+set ::trunks_rerouted {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
+  if {$round > 2} {
+    utl::error FLW 59 "[drt::detailed_route_num_drvs] router violations left after the clock trunks beside them were routed again"
+  }
+  set names [trunk_violation_nets $report]
+  utl::info FLW 54 "round $round: [drt::detailed_route_num_drvs] router violations, [llength $names] clock trunk nets in them: $names"
+  foreach name $names {
+    set net [$block findNet $name]
     odb::dbWire_destroy [$net getWire]
+    dict unset ::trunks_held $name
+    lappend ::trunks_rerouted $name
   }
-  $wire attach $net
-  if {[eco_net_pieces $net] > 1} {
-    utl::error FLW 55 "clock trunk [$net getName] is open after the route"
-  }
+  set report $::env(REPORTS_DIR)/5_route_trunks_drc.rpt
+  detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
 }
-utl::info FLW 52 "[expr {[llength $::trunks_held] / 2}] clock trunk nets given back their wires"
-read_guides $::env(RESULTS_DIR)/route.guide
+foreach name $::trunks_rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || [eco_net_pieces $net] > 1} {
+    utl::error FLW 84 "clock trunk $name is open after it was routed again"
+  }
+  trunk_wire_retype $net FIXED
+}
+utl::info FLW 85 "[llength $::trunks_rerouted] clock trunk nets routed again and FIXED: $::trunks_rerouted"
 
-# violations beside the trunks
-set rerouted 0
-if {$other > 0} {
-  pin_access
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -droute_end_iter 12 -verbose 1 -no_pin_access
-  set rerouted 1
+set changed 0
+dict for {name shapes} $::trunks_held {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::warn FLW 51 "clock trunk $name lost its wire in the route"
+    incr changed
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  $decoder next
+  if {[$decoder getWireType] ne "FIXED"} {
+    utl::warn FLW 57 "clock trunk $name is no longer FIXED after the route"
+    incr changed
+  } elseif {[lsort [eco_wire_shapes $wire]] ne $shapes} {
+    utl::warn FLW 58 "clock trunk $name was changed by the route"
+    incr changed
+  } elseif {[eco_net_pieces $net] > 1} {
+    utl::warn FLW 55 "clock trunk $name is open after the route"
+    incr changed
+  }
 }
+if {$changed} {
+  utl::error FLW 52 "$changed of [dict size $::trunks_held] clock trunk nets not as drawn after the route"
+}
+utl::info FLW 53 "[dict size $::trunks_held] clock trunk nets as drawn after the route, [llength $::trunks_rerouted] routed again"
 
 # antennas
-# The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT).
-# In a trial the router wired a held trunk (clk) during it, and in the
-# first full build the router found 34 trunk nets broken (DRT-0206) after
-# its diodes. Antennas are repaired after global
-# routing, and sign-off's antenna check judges what is left.
-if {$rerouted && [drt::detailed_route_num_drvs] > 0} {
-  utl::error FLW 54 "the route left [drt::detailed_route_num_drvs] violations after the trunks were given back"
-}
+# The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT):
+# a diode on a trunk net would need its FIXED wire taken up. Antennas are
+# repaired after global routing, and sign-off's antenna check judges what
+# is left.

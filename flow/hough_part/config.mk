@@ -36,10 +36,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/trunk_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_hold.tcl
 export POST_DETAIL_ROUTE_TCL = flow/trunk_release.tcl
-# The held trunks show spacing faults between their own boxes that the
-# router cannot mend, so it runs to its last iteration: 12, where the
-# routes without held trunks ended by the seventh.
-export DETAILED_ROUTE_ARGS = -droute_end_iter 12 -verbose 1 -drc_report_iter_step 5 -no_pin_access
+export DETAILED_ROUTE_ARGS = -droute_end_iter 10 -verbose 1 -drc_report_iter_step 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # fill
