@@ -221,8 +221,10 @@ close $out
 # Global routing passes over nets that still have wires, so it guides the
 # changed nets alone; the kept nets keep their first guides. Without those
 # the detailed router reads their pin-access jogs as wires and refuses them
-# (DRT-1010, non-orthogonal wire).
-source $::env(PRE_GLOBAL_ROUTE_TCL)
+# (DRT-1010, non-orthogonal wire). The level's own global-route hook is not
+# read here: the top's places the partition-edge antenna diodes, which the
+# routed level already has.
+source flow/global_route.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 set unguided_after [eco_unguided $block]
 utl::info FLW 64 "eco: signal nets without guides: $unguided_before before, $unguided_after after"
