@@ -97,6 +97,25 @@ foreach net [$block getNets] {
 }
 utl::info FLW 65 "eco: $released trunk nets over the changed cells routed again"
 
+# The router reads routed wire at each layer's default width, so each held
+# trunk carries a patch over each double-width segment while it runs
+# (flow/trunk_fixed.tcl); without them a forced repair left a Metal5
+# spacing fault beside a trunk that only sign-off's routing check saw.
+source flow/trunk_fixed.tcl
+set patched {}
+set patches 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  $decoder next
+  if {[$decoder getWireType] ne "FIXED"} continue
+  incr patches [trunk_add_patches $net]
+  lappend patched [$net getName]
+}
+utl::info FLW 100 "eco: [llength $patched] FIXED trunk nets with $patches width patches"
+
 set args ""
 append_env_var args dbProcessNode -db_process_node 1
 append_env_var args OR_SEED -or_seed 1
@@ -115,6 +134,15 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
 }
 set violations [drt::detailed_route_num_drvs]
+
+# width patches off
+foreach name $patched {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 101 "eco: the held trunk $name lost its wire"
+  }
+  trunk_strip_patches $net
+}
 
 if {$violations > 0} {
   utl::error FLW 68 "eco: $violations routing violations left, see $::env(REPORTS_DIR)/5_eco_route_drc.rpt"

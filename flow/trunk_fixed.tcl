@@ -3,7 +3,7 @@
 # The detailed router reads a net whose wire is FIXED as fixed: it routes
 # around it, never rips it up and writes it back as it was, and its first
 # iteration then leaves every routed net alone (RipUpMode INCR).
-proc trunk_wire_retype {net type} {
+proc trunk_wire_ops {net} {
   set old [$net getWire]
   # patches (RECT) carry offsets that the decoder cannot hand to Tcl: read
   # them from the raw wire, opcode 14 and four operands
@@ -37,6 +37,14 @@ proc trunk_wire_retype {net type} {
       default { utl::error FLW 80 "trunk wire of [$net getName]: opcode $op not handled" }
     }
   }
+  return [list $ops $offsets]
+}
+
+# A wire written from decoded ops with the given wire type; each patch
+# {LAYER X1 Y1 X2 Y2} is added as a path of its own, a point and a
+# rectangle, as the router writes its patches.
+proc trunk_wire_encode {net type ops offsets {patches {}}} {
+  set old [$net getWire]
   set new [odb::dbWire_create [$net getBlock]]
   set encoder [odb::dbWireEncoder]
   $encoder begin $new
@@ -84,6 +92,12 @@ proc trunk_wire_retype {net type} {
       rule { utl::error FLW 82 "trunk wire of [$net getName]: rule without a path" }
     }
   }
+  foreach patch $patches {
+    lassign $patch layer x1 y1 x2 y2
+    $encoder newPath $layer $type
+    $encoder addPoint $x1 $y1
+    $encoder addRect 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+  }
   $encoder end
   if {$k != [llength $offsets]} {
     utl::error FLW 83 "trunk wire of [$net getName]: [llength $offsets] patches, $k copied"
@@ -91,4 +105,61 @@ proc trunk_wire_retype {net type} {
   odb::dbWire_destroy $old
   $new attach $net
   return $new
+}
+
+proc trunk_wire_retype {net type} {
+  lassign [trunk_wire_ops $net] ops offsets
+  return [trunk_wire_encode $net $type $ops $offsets]
+}
+
+# The detailed router reads a routed wire at each layer's default width:
+# it skips the non-default rule of a path. Other nets could then be routed
+# against the narrow wire it sees, short of the real double-width wire (a
+# Metal5 spacing fault beside a trunk, found by sign-off's routing check
+# after a post-route repair). So while the router runs, each trunk wire on
+# a layer that its rule widens also carries a patch the size of its drawn
+# segment, which the router reads as the net's own shape.
+proc trunk_width_patches {net} {
+  set rule [$net getNonDefaultRule]
+  set patches {}
+  foreach shape [eco_wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] ne "seg"} continue
+    lassign $shape kind layer x1 y1 x2 y2
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} continue
+    lappend patches [list $layer $x1 $y1 $x2 $y2]
+  }
+  return $patches
+}
+
+# A trunk wire with a patch over each double-width segment
+proc trunk_add_patches {net} {
+  set patches [trunk_width_patches $net]
+  lassign [trunk_wire_ops $net] ops offsets
+  trunk_wire_encode $net FIXED $ops $offsets $patches
+  return [llength $patches]
+}
+
+# The width patches taken off again: they are the wire's last paths, one
+# point and one rectangle each, which the router leaves as they were on a
+# FIXED wire.
+proc trunk_strip_patches {net} {
+  set patches [trunk_width_patches $net]
+  set count [llength $patches]
+  lassign [trunk_wire_ops $net] ops offsets
+  set kept [expr {[llength $ops] - 3 * $count}]
+  set kept_offsets [expr {[llength $offsets] - $count}]
+  if {$kept < 0 || $kept_offsets < 0} {
+    utl::error FLW 94 "clock trunk [$net getName]: $count width patches expected, the wire is shorter"
+  }
+  foreach patch $patches {p point r} [lrange $ops $kept end] offset [lrange $offsets $kept_offsets end] {
+    lassign $patch layer x1 y1 x2 y2
+    if {[lindex $p 0] ne "path" || [lindex $p 1] ne $layer || [lindex $point 0] ne "point"
+        || [lrange $point 2 3] ne [list $x1 $y1] || [lindex $r 0] ne "rect"
+        || $offset ne [list 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]]} {
+      utl::error FLW 95 "clock trunk [$net getName]: its last paths are not its width patches"
+    }
+  }
+  trunk_wire_encode $net FIXED [lrange $ops 0 [expr {$kept - 1}]] [lrange $offsets 0 [expr {$kept_offsets - 1}]]
+  return $count
 }

@@ -4,7 +4,9 @@
 # and Metal3. Held as special wiring they stayed, but the router could not
 # write access points for special nets' pins and left shorts beside their
 # via stacks. Here each trunk stays an ordinary net and its wire is encoded
-# again as FIXED, which the router routes around and never rips up.
+# again as FIXED, which the router routes around and never rips up, with
+# a patch over each double-width segment, since the router reads routed
+# wire at the layer's default width (flow/trunk_fixed.tcl).
 # flow/trunk_release.tcl checks after the route that each trunk is as it
 # was drawn. The wires stay FIXED, so that the post-route repair's router
 # leaves them alone too.
@@ -12,6 +14,7 @@ source flow/eco_opens.tcl
 source flow/trunk_fixed.tcl
 set block [ord::get_db_block]
 set ::trunks_held [dict create]
+set patched 0
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
@@ -19,11 +22,18 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     utl::error FLW 49 "clock trunk [$net getName] has no wire before the route"
   }
-  set shapes [lsort [eco_wire_shapes $wire]]
-  trunk_wire_retype $net FIXED
-  if {[lsort [eco_wire_shapes [$net getWire]]] ne $shapes} {
+  set shapes [eco_wire_shapes $wire]
+  set patches [trunk_width_patches $net]
+  lassign [trunk_wire_ops $net] ops offsets
+  trunk_wire_encode $net FIXED $ops $offsets $patches
+  set expected $shapes
+  foreach patch $patches {
+    lappend expected [list rect {*}$patch]
+  }
+  if {[lsort [eco_wire_shapes [$net getWire]]] ne [lsort $expected]} {
     utl::error FLW 56 "clock trunk [$net getName] changed when its wire was encoded as FIXED"
   }
-  dict set ::trunks_held [$net getName] $shapes
+  dict set ::trunks_held [$net getName] [lsort $expected]
+  incr patched [llength $patches]
 }
-utl::info FLW 50 "[dict size $::trunks_held] clock trunk nets held through the route as FIXED wire"
+utl::info FLW 50 "[dict size $::trunks_held] clock trunk nets held through the route as FIXED wire, $patched width patches"

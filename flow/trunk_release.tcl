@@ -1,14 +1,14 @@
 # trunks after the route
 # The router cannot mend a short between a FIXED trunk and another net
 # beside it (5 sites, 10 shorts, in the partition's trial: a trunk's own
-# Metal2 run from its driver to a leaf buffer in the next row, over a
+# Metal2 step from its driver to a leaf buffer in the next row, over a
 # flop's pin). Retyped ROUTED and mended in place, one of five such trunks
-# came out of the router open, as rerouting kept NDR nets has done before;
-# so the trunks named in a violation lose their whole wire and are routed
-# again from their guides as ordinary nets, then FIXED again and listed.
-# The clock trunk check judges their layers. Every other held trunk must
-# come out of the route as it was drawn (same shapes, FIXED, one piece with
-# its pins), else the stage fails.
+# came out of the router open, so no trunk is mended in place: the trunks
+# named in a violation are listed here, and flow/trunk_reroute.tcl routes
+# them again from their guides, whole, in a session of its own (in this
+# session the router keeps the wires it has read). Every other held trunk
+# must come out of the route as it was drawn, width patches included
+# (same shapes, FIXED, one piece with its pins), else the stage fails.
 set block [ord::get_db_block]
 
 proc trunk_violation_nets {report} {
@@ -26,34 +26,22 @@ proc trunk_violation_nets {report} {
   return [lsort -unique $names]
 }
 
-set ::trunks_rerouted {}
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set round 1} {[drt::detailed_route_num_drvs] > 0} {incr round} {
-  if {$round > 2} {
-    utl::error FLW 59 "[drt::detailed_route_num_drvs] router violations left after the clock trunks beside them were routed again"
-  }
-  set names [trunk_violation_nets $report]
-  utl::info FLW 54 "round $round: [drt::detailed_route_num_drvs] router violations, [llength $names] clock trunk nets in them: $names"
-  foreach name $names {
-    set net [$block findNet $name]
-    odb::dbWire_destroy [$net getWire]
-    dict unset ::trunks_held $name
-    lappend ::trunks_rerouted $name
-  }
-  set report $::env(REPORTS_DIR)/5_route_trunks_drc.rpt
-  detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set names {}
+if {$violations > 0} {
+  set names [trunk_violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 }
-foreach name $::trunks_rerouted {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" || [eco_net_pieces $net] > 1} {
-    utl::error FLW 84 "clock trunk $name is open after it was routed again"
-  }
-  trunk_wire_retype $net FIXED
+set out [open $::env(RESULTS_DIR)/5_2_trunk_reroute.txt w]
+puts $out $violations
+foreach name $names {
+  puts $out $name
 }
-utl::info FLW 85 "[llength $::trunks_rerouted] clock trunk nets routed again and FIXED: $::trunks_rerouted"
+close $out
+utl::info FLW 54 "$violations router violations after the route, [llength $names] clock trunk nets in them, to be routed again: $names"
 
 set changed 0
 dict for {name shapes} $::trunks_held {
+  if {$name in $names} continue
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -78,7 +66,7 @@ dict for {name shapes} $::trunks_held {
 if {$changed} {
   utl::error FLW 52 "$changed of [dict size $::trunks_held] clock trunk nets not as drawn after the route"
 }
-utl::info FLW 53 "[dict size $::trunks_held] clock trunk nets as drawn after the route, [llength $::trunks_rerouted] routed again"
+utl::info FLW 53 "[expr {[dict size $::trunks_held] - [llength $names]}] clock trunk nets as drawn after the route"
 
 # antennas
 # The stock repair after the route is left out (SKIP_ANTENNA_REPAIR_POST_DRT):
