@@ -127,13 +127,15 @@ append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
 
-# The rerouted nets can break antenna rules (one net in the partition's
-# trial); diodes and another pass of the router mend them.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*}$args
-}
 set violations [drt::detailed_route_num_drvs]
+
+# Antennas are not repaired here. repair_antennas put a diode on the top's
+# clk trunk in a forced repair and took up its FIXED wire, which the next
+# pass of the router in this session did not route again (FLW-0101). The
+# rerouted nets can break antenna rules (one net in the partition's
+# trial); the count is logged and sign-off's antenna check judges them.
+set antenna_nets [check_antennas]
+utl::info FLW 102 "eco: $antenna_nets nets over an antenna rule after the second route, not repaired"
 
 # width patches off
 foreach name $patched {
@@ -148,7 +150,7 @@ if {$violations > 0} {
   utl::error FLW 68 "eco: $violations routing violations left, see $::env(REPORTS_DIR)/5_eco_route_drc.rpt"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"
 }
 
