@@ -139,18 +139,42 @@ proc eco_net_pieces {net} {
   return [llength [lsort -unique $roots]]
 }
 
-# Opens on every signal and clock net of the database in file, and nets
-# whose non-default rule differs from the reference database's. Each
+# Wire segments of a ruled net narrower than its rule, on the layers that
+# the rule widens, as {LAYER X1 Y1 X2 Y2}. The trunk route draws a few at
+# a partition's Metal4 clock pin, within pin access.
+proc eco_narrow_segments {net rule} {
+  set segments {}
+  foreach shape [eco_wire_shapes [$net getWire]] {
+    lassign $shape kind layer x1 y1 x2 y2
+    if {$kind ne "seg"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} continue
+    if {min($x2 - $x1, $y2 - $y1) < [$layer_rule getWidth]} {
+      lappend segments [list [$layer getName] $x1 $y1 $x2 $y2]
+    }
+  }
+  return $segments
+}
+
+# Opens on every signal and clock net of the database in file, nets whose
+# non-default rule differs from the reference database's, and ruled nets
+# with wire under the rule's width that the reference does not have. Each
 # database is read into a database of its own, so the session's design
 # stays as it is.
 proc eco_check_route {file reference report} {
   set db [odb::dbDatabase_create]
   odb::read_db $db $reference
   set rules [dict create]
+  set narrow_before [dict create]
   foreach net [[[$db getChip] getBlock] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
       dict set rules [$net getName] [$rule getName]
+      if {[$net getWire] ne "NULL"} {
+        foreach segment [eco_narrow_segments $net $rule] {
+          dict set narrow_before "[$net getName] $segment" 1
+        }
+      }
     }
   }
   odb::dbDatabase_destroy $db
@@ -188,16 +212,12 @@ proc eco_check_route {file reference report} {
       continue
     }
     if {[$net getWire] eq "NULL"} continue
-    foreach shape [eco_wire_shapes [$net getWire]] {
-      lassign $shape kind layer x1 y1 x2 y2
-      if {$kind ne "seg"} continue
-      set layer_rule [$now getLayerRule $layer]
-      if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} continue
-      if {min($x2 - $x1, $y2 - $y1) < [$layer_rule getWidth]} {
-        puts $out "rule $name $rule: [$layer getName] wire ($x1 $y1) ($x2 $y2) under the rule's width"
-        incr narrow
-        break
-      }
+    foreach segment [eco_narrow_segments $net $now] {
+      if {[dict exists $narrow_before "$name $segment"]} continue
+      lassign $segment layer x1 y1 x2 y2
+      puts $out "rule $name $rule: $layer wire ($x1 $y1) ($x2 $y2) under the rule's width"
+      incr narrow
+      break
     }
   }
   close $out
