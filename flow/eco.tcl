@@ -90,7 +90,15 @@ proc eco_violating_nets {} {
 }
 
 proc eco_buffer_net {block name} {
+  # OpenSTA gives a bus bit's net as far_data[146], the database keeps the
+  # brackets escaped
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 110 "eco: net $name over a limit not found in the database"
+  }
   set driver {}
   set loads {}
   foreach iterm [$net getITerms] {
