@@ -56,9 +56,9 @@ hough_part-grt: hough_part-cts
 	  do-5_1_grt
 
 hough_part-route: hough_part-grt
-	$(STAGE) hough_part route route "$(PART)/5_1_grt.odb $(PART)/5_1_grt.sdc flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_reroute.tcl" \
+	$(STAGE) hough_part route route "$(PART)/5_1_grt.odb $(PART)/5_1_grt.sdc flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_reroute.tcl flow/route_antennas.tcl" \
 	  "$(PART)/5_route.odb $(PART)/5_route.sdc" \
-	  do-5_2_route trunk-reroute do-5_3_fillcell do-5_route do-5_route.sdc
+	  do-5_2_route trunk-reroute route-antennas do-5_3_fillcell do-5_route do-5_route.sdc
 
 # post-route repair on the extracted route, and routing of the changed nets
 hough_part-eco: hough_part-route
@@ -122,9 +122,9 @@ ebsd_hough-grt: ebsd_hough-cts
 	  do-5_1_grt
 
 ebsd_hough-route: ebsd_hough-grt
-	$(STAGE) ebsd_hough route route "$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_reroute.tcl" \
+	$(STAGE) ebsd_hough route route "$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_reroute.tcl flow/route_antennas.tcl" \
 	  "$(TOP)/5_route.odb $(TOP)/5_route.sdc" \
-	  do-5_2_route trunk-reroute do-5_3_fillcell do-5_route do-5_route.sdc
+	  do-5_2_route trunk-reroute route-antennas do-5_3_fillcell do-5_route do-5_route.sdc
 
 # post-route repair on the extracted route, and routing of the changed nets
 ebsd_hough-eco: ebsd_hough-route

@@ -94,8 +94,14 @@ ECO_TCL ?= flow/eco.tcl
 # width patches off (flow/trunk_reroute.tcl)
 .PHONY: trunk-reroute
 trunk-reroute:
-	mkdir -p $(LOG_DIR)
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail; $(OPENROAD_CMD) flow/trunk_reroute.tcl 2>&1 | tee $(LOG_DIR)/5_2_trunk_reroute.log
+
+# route stage, third session: antenna repair (flow/route_antennas.tcl)
+.PHONY: route-antennas
+route-antennas:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; $(OPENROAD_CMD) flow/route_antennas.tcl 2>&1 | tee $(LOG_DIR)/5_2_route_antennas.log
 
 .PHONY: eco-route
 eco-route:

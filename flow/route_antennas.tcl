@@ -1,0 +1,52 @@
+# Route stage, third session: antenna repair on the routed level. The stock
+# repair after the route is off (SKIP_ANTENNA_REPAIR_POST_DRT): in the route
+# session the router routed the held trunks again after it. Here, in a
+# session of its own, diodes go on the nets over an antenna rule and the
+# router routes the changed nets, with the clock trunks FIXED and carrying
+# their width patches (flow/trunk_fixed.tcl); no trunk may be among them.
+# Without this, the clean-checkout partition route left 3 nets over the
+# Metal4 ratio (up to 283 against 200), which sign-off's antenna check failed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source flow/eco_opens.tcl
+source flow/trunk_fixed.tcl
+set block [ord::get_db_block]
+file mkdir $::env(REPORTS_DIR)
+
+set nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas_before.log]
+utl::info FLW 103 "$nets nets over an antenna rule after the route"
+if {$nets > 0} {
+  set trunks {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 104 "clock trunk [$net getName] has no wire before the antenna repair"
+    }
+    set shapes [lsort [eco_wire_shapes [$net getWire]]]
+    trunk_add_patches $net
+    lappend trunks [$net getName] $shapes
+  }
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_antennas_drc.rpt -droute_end_iter 10 -verbose 1
+  set left [drt::detailed_route_num_drvs]
+  if {$left > 0} {
+    utl::error FLW 105 "$left router violations after the antenna repair, see $::env(REPORTS_DIR)/5_2_antennas_drc.rpt"
+  }
+  foreach {name shapes} $trunks {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 106 "clock trunk $name lost its wire in the antenna repair"
+    }
+    trunk_strip_patches $net
+    if {[lsort [eco_wire_shapes [$net getWire]]] ne $shapes} {
+      utl::error FLW 107 "clock trunk $name changed in the antenna repair"
+    }
+  }
+  set nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas_after.log]
+  utl::info FLW 108 "$nets nets over an antenna rule after the repair"
+  if {![design_is_routed -verbose]} {
+    utl::error FLW 109 "unrouted nets after the antenna repair"
+  }
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
