@@ -51,9 +51,9 @@ hough_part-cts: hough_part-place
 	  do-4_1_cts do-4_cts
 
 hough_part-grt: hough_part-cts
-	$(STAGE) hough_part grt grt "$(PART)/4_cts.odb $(PART)/4_cts.sdc" \
+	$(STAGE) hough_part grt grt "$(PART)/4_cts.odb $(PART)/4_cts.sdc flow/trunk_pass.tcl flow/trunk_route.tcl" \
 	  "$(PART)/5_1_grt.odb $(PART)/5_1_grt.sdc" \
-	  do-5_1_grt
+	  do-5_1_grt trunk-route
 
 hough_part-route: hough_part-grt
 	$(STAGE) hough_part route route "$(PART)/5_1_grt.odb $(PART)/5_1_grt.sdc flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_reroute.tcl flow/route_antennas.tcl" \
@@ -117,9 +117,9 @@ ebsd_hough-cts: ebsd_hough-place
 	  do-4_1_cts do-4_cts
 
 ebsd_hough-grt: ebsd_hough-cts
-	$(STAGE) ebsd_hough grt grt "$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/global_route.tcl flow/ebsd_hough/partition_antennas.tcl" \
+	$(STAGE) ebsd_hough grt grt "$(TOP)/4_cts.odb $(TOP)/4_cts.sdc flow/global_route.tcl flow/ebsd_hough/partition_antennas.tcl flow/trunk_pass.tcl flow/trunk_route.tcl" \
 	  "$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc" \
-	  do-5_1_grt
+	  do-5_1_grt trunk-route
 
 ebsd_hough-route: ebsd_hough-grt
 	$(STAGE) ebsd_hough route route "$(TOP)/5_1_grt.odb $(TOP)/5_1_grt.sdc flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_reroute.tcl flow/route_antennas.tcl" \

@@ -90,6 +90,13 @@ scan-chains:
 # post-route repair in four sessions (flow/eco.tcl), written as the fill
 # stage's database, which the final step reads
 ECO_TCL ?= flow/eco.tcl
+# global-route stage, second session: the clock trunk pass
+# (flow/trunk_pass.tcl)
+.PHONY: trunk-route
+trunk-route:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	set -o pipefail; $(OPENROAD_CMD) flow/trunk_pass.tcl 2>&1 | tee $(LOG_DIR)/5_1_trunk_route.log
+
 # route stage, second session: trunks left in a violation routed again,
 # width patches off (flow/trunk_reroute.tcl)
 .PHONY: trunk-reroute

@@ -5,11 +5,7 @@
 # and Metal5 with stacked vias down to their pins, and the route stage
 # then routes the other nets around them in a session of its own, since
 # the router keeps its via access layer from one call to the next.
-# The guides are read back from the file that global routing has just
-# written: run on the guides that global routing left in this session, the
-# same pass routed 620 um of partition trunk on Metal2 and Metal3 away from
-# pins, and none when run on the same database with the guides read from
-# the file in a session of its own.
+# The guides are those that global routing wrote to its file.
 read_guides $::env(RESULTS_DIR)/route.guide
 set block [ord::get_db_block]
 set trunks 0
