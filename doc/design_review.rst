@@ -5,9 +5,10 @@ The plan was reviewed against the requirements alone, independently of its
 writing. Each row below is a concrete case that was worked through the
 plan and shown to fail. The plan was then changed as stated, and the named
 test or run covers the case. Rows 12 to 14 come from a second review of the
-corrected plan, and rows 15 to 21 from a review of the clock trunk routing
+corrected plan, rows 15 to 21 from a review of the clock trunk routing
 (section Clock structure of the plan) as first proposed, with partition
-clock taps and the trunk pass inside the route stage. The bench runs named below are those of the top-level
+clock taps and the trunk pass inside the route stage, and rows 22 to 24
+from trials of the trunk routing on copies of routed databases. The bench runs named below are those of the top-level
 bench (workload, allvote, strided, regs, backpressure with two seeds,
 framing, wrap, reset_core, reset_reg, reset_min and conflict), ``make
 lanes`` runs the partition bench at ``LANES`` = 2 and 3, and
@@ -186,7 +187,8 @@ the scripts named below on the routed levels.
      - serious
      - The taps were withdrawn. The tree stays as the builder made it, and
        the nets into the partition pins take the trunk rule and the trunk
-       pass, which hold them to Metal4 and Metal5 whatever their guides.
+       pass. The pass follows guides, so their Metal2 and Metal3 runs are
+       lifted first (row 22).
      - ``make flat-timing`` (skew, insertion and hold across the edge at
        both corners)
    * - 16
@@ -195,11 +197,13 @@ the scripts named below on the routed levels.
        2,173 um of partition trunk down to Metal2 and Metal3, more than
        with no trunk pass (784 um).
      - serious
-     - The route stage holds the trunks as fixed special wiring and gives
-       the wires back after the route (``flow/trunk_hold.tcl``,
-       ``flow/trunk_release.tcl``). In the clean-checkout build the pass
-       that mended 11 shorts beside the held trunks routed them again
-       (2,140.5 um below Metal4), so this stays open.
+     - Held first as fixed special wiring: in the clean-checkout build of
+       commit 6650151 the pass that mended 11 shorts beside the held
+       trunks routed them again (2,140.5 um below Metal4). Now each trunk's
+       wire is encoded as FIXED, which the router never rips up, and a
+       trunk in a violation after the route is routed again alone (row
+       23); the stage fails if any other trunk differs from its drawn
+       wire (``flow/trunk_hold.tcl``, ``flow/trunk_release.tcl``).
      - ``make clock-trunk`` on both routed levels, sign-off routing
    * - 17
      - The router keeps its via access layer from one call to the next in
@@ -229,12 +233,13 @@ the scripts named below on the routed levels.
        without the rule, and the stock router then routed them on Metal2
        to Metal5.
      - serious
-     - The repair holds every trunk net while the changed nets reroute,
-       and ``flow/eco_opens.tcl`` fails the stage on an open net, a lost
-       rule or a narrowed trunk. A forced reroute has not yet produced a
-       whole database (run record "Post-route repair: second route"), so
-       this stays open.
-     - ``make LEVEL-eco`` on a level that misses, not yet shown
+     - The trunks reach the repair with FIXED wire, which its router
+       leaves alone; only a trunk with Metal1 or Metal2 wire over a changed
+       cell is routed again. ``flow/eco_opens.tcl`` fails the stage on an
+       open net, a lost rule or a narrowed trunk (run record "Post-route
+       repair: second route").
+     - ``make LEVEL-eco`` forced with ``ECO_HOLD_MARGIN`` (run record
+       "Post-route repair: second route")
    * - 20
      - The net from a proposed tap to its partition pin was declared a leaf
        and, 7.1 to 8.9 um long, lay beyond the 3.78 um pin reach without
@@ -250,3 +255,46 @@ the scripts named below on the routed levels.
      - minor
      - Withdrawn with the taps (row 15).
      - none needed
+   * - 22
+     - The trunk pass kept the guides of global routing, which for the top's
+       nets into the partition pins ran on Metal2 and Metal3
+       (``clknet_1_0_3_clk``: guide runs of 79 to 173 um on Metal2, 814 um on
+       Metal3, beside the partitions' antenna diodes), and routed those
+       nets there.
+     - serious
+     - Before the pass, Metal2 and Metal3 guide runs of a trunk are lifted
+       to Metal4 and Metal5, and its pin cells keep a stack up to Metal4
+       (``flow/trunk_route.tcl``). A top trial on the clock tree of commit
+       64a94c8 then routed 344 trunks with no wire below Metal4.
+     - ``make clock-trunk``
+   * - 23
+     - A trunk held FIXED cannot move, and the route left 10 shorts on
+       Metal2 at 5 places where a trunk's own Metal2 step from its driver
+       to a leaf buffer in the next row passed over a flop's pin. Encoded
+       ROUTED and mended in place, one of the five came out of the router
+       open, with no violation reported (``clknet_6_60_0_sweep_clk``: two
+       Metal4-Metal5 vias left without the Metal5 wire between them).
+     - serious
+     - A trunk named in a violation loses its whole wire and is routed
+       again as an ordinary net, in a session of its own (a second call of
+       the router in the route's session kept the wires it had read and
+       left the same 10 shorts), then checked whole and FIXED again; no
+       trunk is mended in place. Partition trial: 5 nets, no violation
+       left.
+     - ``flow/trunk_release.tcl`` (FLW-0084, FLW-0052), ``make
+       clock-trunk``, sign-off routing
+   * - 24
+     - The detailed router reads a routed wire at the layer's default width
+       and skips the path's non-default rule, so with the trunks FIXED it
+       saw them 0.2 um wide on Metal5 where they are 0.4 um, and routed
+       other nets against them: sign-off's routing check found 4 Metal5
+       spacing faults beside trunks on the partition trial's route (one
+       0.12 um from ``clknet_6_14_0_clk_regs``), and 2 after a forced
+       post-route repair, which the router had not reported.
+     - serious
+     - While a router runs (route stage, post-route repair), each held
+       trunk carries a patch the size of each double-width segment, which
+       the router reads with its true size; the patches come off after
+       and the trunk is checked against its drawn wire
+       (``flow/trunk_fixed.tcl``).
+     - sign-off routing on both levels and on the forced repair

@@ -750,17 +750,33 @@ detailed router weighs every layer alike, and left the trunks' Metal4 and
 Metal5 guides for Metal2 and Metal3 wherever that was as short, even with
 no other net routed. The trunks are therefore routed at the end of the
 global-route stage, alone, on Metal4 and Metal5 with stacked vias down to
-their pins (``flow/trunk_route.tcl``). The route stage holds them as fixed
-special wiring while the other nets are routed, and gives them back
-afterwards (``flow/trunk_hold.tcl``, ``flow/trunk_release.tcl``). The
-nets routed after the trunks keep the layer's own spacing from them, so
-the double spacing holds between trunk wires and toward the grid, not
-toward every later net.
+their pins (``flow/trunk_route.tcl``). Before that pass, a trunk whose
+guides run on Metal2 or Metal3 (the nets into partition pins and clock
+gates) has those runs lifted to the layer of the same direction two
+above, keeping only the one-cell stacks at its pins, since the detailed
+router follows its guides.
 
-In the clean-checkout build of commit 6650151 this did not yet hold. The
-held route left 11 shorts beside the trunks, and the pass that mended
-them with the trunks ordinary again routed them anew, leaving 2,140.5 um
-of partition trunk below Metal4 (run record "Clean-checkout sign-off").
+The route stage encodes each trunk's wire again as FIXED
+(``flow/trunk_hold.tcl``, ``flow/trunk_fixed.tcl``). The detailed router
+reads a net with FIXED wire as fixed: it routes the other nets around it,
+never rips it up, and writes it back unchanged. It reads routed wire at
+each layer's default width, though, skipping the path's rule, so while it
+runs each double-width trunk segment also carries a patch of its own
+size, which the router reads as the net's shape; the patches come off
+after the route. Where the route leaves a violation against a trunk (a
+trunk's via stack beside another cell's pin, 5 nets in the partition's
+trial), that trunk loses its wire and is routed again as an ordinary net
+in a session of its own, then checked whole and FIXED; every other trunk
+must come out of the route exactly as drawn, else the stage fails
+(``flow/trunk_release.tcl``, ``flow/trunk_reroute.tcl``). Held as special
+wiring instead, the trunks crashed the router's access-point writer and
+left shorts that a mending pass cured only by routing the trunks anew
+(2,140.5 um of partition trunk below Metal4 in the clean-checkout build of
+commit 6650151, run record "Clean-checkout sign-off"). The trunks stay FIXED in the routed database,
+so the post-route repair's router leaves them alone too. The nets routed
+after the trunks keep the layer's own spacing from them, so the double
+spacing holds between trunk wires and toward the grid, not toward every
+later net.
 
 Pin access is the via stack from a Metal1 pin up to Metal4 and any wire
 below Metal4 that lies within one cell row (3.78 um) of the pin's box. One

@@ -85,24 +85,74 @@ The trunk rule now covers every net above the leaf buffers, including
 nets into clock gates and partition pins (317 nets in the partition, 345
 at the top). The trunks are routed alone on Metal4 and Metal5 at the end
 of the global-route stage (``flow/trunk_route.tcl``), and the route stage
-holds them, except nets with a port, while the other nets are routed
-(``flow/trunk_hold.tcl``, ``flow/trunk_release.tcl``). 
+holds them while the other nets are routed (``flow/trunk_hold.tcl``,
+``flow/trunk_release.tcl``), first as special wiring and now as FIXED
+wire (below). 
 
-In the clean-checkout build the held route left 11 Metal2 shorts between
-held trunks and other nets, besides 99 faults within held trunks. The
-pass that mended them with the trunks ordinary again started from 110
-violations and routed much of the trunk again, so the routed partition has
-2,140.5 um of trunk below Metal4 away from pins (longest 50.6 um on Metal3,
-``clknet_4_14_0_sweep_clk``), worse than before. Holding the trunks is
-sound only if the held route leaves no violation beside them, which needs
-the shorts at the trunks' via stacks prevented rather than mended, for
-example by blocking Metal2 around each held via stack. That is the next
-work. The figures of the full build are in the run record
-"Clean-checkout sign-off".
+In the clean-checkout build of commit 6650151 the held route left 11
+Metal2 shorts between held trunks and other nets, besides 99 faults within
+held trunks. The pass that mended them with the trunks ordinary again
+routed much of the trunk anew: 2,140.5 um of partition trunk below Metal4
+away from pins (longest 50.6 um on Metal3, ``clknet_4_14_0_sweep_clk``).
+
+FIXED trunks
+------------
+
+The detailed router reads a regular net whose wire has the FIXED type as
+fixed: it never rips it up, writes it back unchanged, and its first
+iteration leaves every routed net alone. ``flow/trunk_fixed.tcl`` encodes a
+routed wire again with another type, path for path, rule and patches kept;
+on the partition's global-route database all 317 trunks came back with the
+same shapes and in one piece. Trials on copies of the clean-checkout
+build's global-route database (commit 6650151) and of the top's clock-tree
+database of commit 64a94c8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - partition, trunks FIXED through the stock route (20 iterations)
+     - 317 trunks as drawn; 10 Metal2 shorts left at 5 places, where a
+       trunk's own Metal2 step from its driver to a leaf buffer in the
+       next row passed over another cell's pin
+   * - the same, the 5 trunks made ordinary and mended in place
+     - 0 violations, but ``clknet_6_60_0_sweep_clk`` open (two
+       Metal4-Metal5 vias without the Metal5 wire between them), with no
+       violation reported
+   * - the same, the 5 trunks' wires taken up and routed again (fresh
+       session)
+     - 0 violations, 5 trunks whole, 226 s
+   * - top, trunk pass on the stock guides
+     - ``clknet_1_0_3_clk`` routed on Metal2 and Metal3 beside the
+       partition diodes (guide runs of 79 to 173 um on Metal2, 814 um on
+       Metal3)
+   * - top, trunk pass with Metal2/Metal3 guide runs lifted
+     - 344 trunks, 0 um below Metal4 (1 net without the rule on that
+       older clock tree), 0 violations
+   * - top, trunks FIXED through the stock route
+     - 344 trunks as drawn, 0 violations, 572 s
+   * - partition, trunk pass with lifted guides
+     - 317 trunks, 0 um below Metal4, clock trunk check PASS
+   * - sign-off routing on the partition trial's route
+     - FAIL: 4 Metal5 spacing faults beside trunks (e.g. 0.12 um from
+       ``clknet_6_14_0_clk_regs`` to ``read_data[49]``)
+
+The last row showed that the router reads routed wire at the layer's
+default width: its reader skips the path's rule. With the trunks FIXED it
+saw them half as wide on Metal4 and Metal5 as they are. So while a router
+runs, each double-width trunk segment carries a patch of its own size,
+which the router reads as drawn, and the patches come off after. A second
+call of the router in the route's session kept the wires it had read,
+so the trunks left in a violation are routed again in a session of their
+own (``flow/trunk_reroute.tcl``). The figures of the full build are in the
+run record "Clean-checkout sign-off".
 
 Not checked
 -----------
 
 Double spacing between a trunk and the nets routed after it is not held
-by the route and not measured. The route with held trunks runs to its
-twelfth iteration, because of the faults within held trunks.
+by the route and not measured: the patches give the router the trunk's
+width, not the rule's spacing. Trunks routed again after a violation are
+ordinary routes and may run below Metal4; the clock trunk check counts
+them.

@@ -32,23 +32,22 @@ passes them.
 Fix
 ---
 
-``flow/eco_route.tcl`` now holds every trunk net (any net with a
-non-default rule) out of the router's reach. Its wire is detached, drawn
-again as special wires with the same shapes, vias and patches, and the
-net is made special for the route, so the router takes it as fixed. Its
-guides are cleared, because the router still reads a special net's guides
-and stops on them (``[ERROR DRT-0218] Guide is not connected to design``).
-A trunk with Metal1 or Metal2 wire over a cell of a changed net is routed
-again instead, with its rule, on its first guides. After the route and the
-antenna passes the special wires are removed and the original wires are
-attached again. The stage stops if the router leaves a violation
-(``FLW-0068``).
-
-Holding every kept net was tried first. The router could then not mend 18
-Metal2 shorts beside the new cells, and with nets over those cells
-released, still 31 Metal2 spacing faults. Widening the held trunk wires by
-the rule's extra spacing gave 256 violations in the first pass, against
-kept wires that already stand closer than double spacing.
+Holding the trunks as special wiring was tried first (below, "First
+forced repair"); it did not produce a whole database. The route stage now
+leaves every clock trunk with FIXED wire (run record "Clock trunk
+routing"), which the detailed router routes around, never rips up and
+writes back unchanged. The detailed router reads routed wire at the
+layer's default width and skips the path's rule, so while
+``flow/eco_route.tcl`` routes the changed nets each FIXED trunk carries a
+patch over each double-width segment, taken off afterwards
+(``flow/trunk_fixed.tcl``). A trunk with Metal1 or Metal2 wire over a
+cell of a changed net is routed again, with its rule, on its first
+guides. The stage stops if the router leaves a violation (``FLW-0068``).
+Antennas are not repaired after the second route: ``repair_antennas`` put a
+diode on the top's ``clk`` trunk in a forced repair and took up its wire,
+which the next pass of the router in that session did not route again
+(``FLW-0101``); the count is logged (``FLW-0102``) and sign-off's antenna
+check judges them.
 
 The stage then checks the written ``6_1_fill.odb`` with
 ``flow/eco_opens.tcl``. Every signal and clock net must join all its pins
@@ -94,8 +93,8 @@ and the check failed on it, exit status 2 from make::
 
 The check takes 20 s on the partition.
 
-Forced repair
--------------
+First forced repair
+-------------------
 
 ``ECO_HOLD_MARGIN`` (ns) forces the repair with that hold margin on a
 route that passes. It is for trials only. With 0.09 ns on copies of both
