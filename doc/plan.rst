@@ -748,9 +748,14 @@ only when none of its loads is a register clock pin, and both a
 partition's clock pin (in its timing view) and a clock gate's are. The
 detailed router weighs every layer alike, and left the trunks' Metal4 and
 Metal5 guides for Metal2 and Metal3 wherever that was as short, even with
-no other net routed. The trunks are therefore routed at the end of the
-global-route stage, alone, on Metal4 and Metal5 with stacked vias down to
-their pins (``flow/trunk_route.tcl``). Before that pass, a trunk whose
+no other net routed. The trunks are therefore routed after the global
+route, alone, on Metal4 and Metal5 with stacked vias down to their pins
+(``flow/trunk_route.tcl``), in a session of its own that reads the
+global-route database back (``flow/trunk_pass.tcl``). Run at the end of the
+global-route session instead, the same pass left 620.5 um of partition
+trunk and 541.3 um of top trunk below Metal4 away from pins (clean-checkout
+build of commit cf18270), and none on the same databases read alone; the
+cause inside the global-route session is not known. Before that pass, a trunk whose
 guides run on Metal2 or Metal3 (the nets into partition pins and clock
 gates) has those runs lifted to the layer of the same direction two
 above, keeping only the one-cell stacks at its pins, since the detailed
@@ -768,7 +773,12 @@ trunk's via stack beside another cell's pin, 5 nets in the partition's
 trial), that trunk loses its wire and is routed again as an ordinary net
 in a session of its own, then checked whole and FIXED; every other trunk
 must come out of the route exactly as drawn, else the stage fails
-(``flow/trunk_release.tcl``, ``flow/trunk_reroute.tcl``). Held as special
+(``flow/trunk_release.tcl``, ``flow/trunk_reroute.tcl``). Antennas are
+repaired after that, in a third session (``flow/route_antennas.tcl``):
+diodes go on the nets over a ratio and the router routes the changed nets
+with the trunks FIXED and patched, and the stage fails if a trunk's wire
+changes. The stock repair after the route is off, since in the route
+session it took up held trunk wire. Held as special
 wiring instead, the trunks crashed the router's access-point writer and
 left shorts that a mending pass cured only by routing the trunks anew
 (2,140.5 um of partition trunk below Metal4 in the clean-checkout build of

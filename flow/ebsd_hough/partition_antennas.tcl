@@ -37,6 +37,23 @@ foreach part [$block getInsts] {
   }
 }
 
+# A net driven by a clock port has no driver diffusion in the block, so its
+# whole wire counts against the gates that it reaches: the top's clk net,
+# routed on Metal5 from the port to the root buffer, read a ratio of 284.9
+# against 200 in the clean-checkout build of commit cf18270. Each gate on
+# such a net gets a diode too.
+foreach port {clk reg_clk} {
+  set term [$block findBTerm $port]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+  set net [$term getNet]
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    if {[[[$sink getInst] getMaster] getName] eq "hough_part"} continue
+    lassign [$sink getAvgXY] found sink_x sink_y
+    lappend sites [list $net [expr {$sink_x - $diode_width / 2}] [expr {$sink_y - $diode_height / 2}] $sink_x $sink_y]
+  }
+}
+
 # diodes
 set diodes {}
 set index 0
