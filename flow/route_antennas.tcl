@@ -3,9 +3,15 @@
 # session the router routed the held trunks again after it. Here, in a
 # session of its own, diodes go on the nets over an antenna rule and the
 # router routes the changed nets, with the clock trunks FIXED and carrying
-# their width patches (flow/trunk_fixed.tcl); no trunk may be among them.
+# their width patches (flow/trunk_fixed.tcl).
 # Without this, the clean-checkout partition route left 3 nets over the
 # Metal4 ratio (up to 283 against 200), which sign-off's antenna check failed.
+# The router leaves a FIXED wire as it is and does not join a new pin to
+# it: a diode put on a held trunk stayed unconnected in a trial on the
+# partition's route. A trunk over an antenna rule therefore loses its wire
+# after its diode is placed and is routed again with it as an ordinary net,
+# then checked whole and FIXED, as flow/trunk_reroute.tcl does; every other
+# trunk must come out unchanged and whole.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source flow/eco_opens.tcl
@@ -16,18 +22,39 @@ file mkdir $::env(REPORTS_DIR)
 set nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas_before.log]
 utl::info FLW 103 "$nets nets over an antenna rule after the route"
 if {$nets > 0} {
+  # nets named in the report
+  set violators {}
+  set in [open $::env(REPORTS_DIR)/5_2_antennas_before.log]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      lappend violators $name
+    }
+  }
+  close $in
+  if {[llength [lsort -unique $violators]] != $nets} {
+    utl::error FLW 114 "[llength [lsort -unique $violators]] nets named in 5_2_antennas_before.log, $nets counted"
+  }
   set trunks {}
+  set released {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
     if {[$net getWire] eq "NULL"} {
       utl::error FLW 104 "clock trunk [$net getName] has no wire before the antenna repair"
     }
+    if {[$net getName] in $violators} {
+      lappend released [$net getName]
+      continue
+    }
     set shapes [lsort [eco_wire_shapes [$net getWire]]]
     trunk_add_patches $net
     lappend trunks [$net getName] $shapes
   }
   repair_antennas
+  foreach name $released {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  utl::info FLW 115 "[llength $released] clock trunk nets over an antenna rule to be routed again with their diodes: $released"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_antennas_drc.rpt -droute_end_iter 10 -verbose 1
   set left [drt::detailed_route_num_drvs]
   if {$left > 0} {
@@ -42,6 +69,16 @@ if {$nets > 0} {
     if {[lsort [eco_wire_shapes [$net getWire]]] ne $shapes} {
       utl::error FLW 107 "clock trunk $name changed in the antenna repair"
     }
+    if {[eco_net_pieces $net] > 1} {
+      utl::error FLW 116 "clock trunk $name is open after the antenna repair"
+    }
+  }
+  foreach name $released {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [eco_net_pieces $net] > 1} {
+      utl::error FLW 117 "clock trunk $name is open after it was routed again with its diode"
+    }
+    trunk_wire_retype $net FIXED
   }
   set nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas_after.log]
   utl::info FLW 108 "$nets nets over an antenna rule after the repair"
