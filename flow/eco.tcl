@@ -187,6 +187,41 @@ foreach name [eco_violating_nets] {
 }
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# hold margin at the core clock's output ports (flow/eco_check.tcl): a
+# delay cell between the port's driver and the port, beside the driver
+source flow/eco_ports.tcl
+set port_margin [eco_port_hold_margin]
+if {$port_margin > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port [eco_port_hold_ports] {
+    set slack [eco_port_hold_slack $port]
+    for {set k 0} {$slack < $port_margin && $k < 3} {incr k} {
+      # the database keeps a bus bit's brackets escaped, as get_nets reads them
+      set db_net [[$block findBTerm [get_full_name $port]] getNet]
+      set net [get_nets [$db_net getName]]
+      set driver ""
+      foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        utl::error FLW 119 "eco: output port [get_full_name $port] has no driving cell"
+      }
+      lassign [$driver getAvgXY] found x y
+      insert_buffer -net $net -buffer_cell sg13g2_dlygate4sd1_1 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_port_hold -net_name eco_port_net
+      set before_slack $slack
+      set slack [eco_port_hold_slack $port]
+      utl::info FLW 120 "eco: delay cell before [get_full_name $port], hold slack [format %.3f $before_slack] to [format %.3f $slack] ns"
+    }
+    if {$slack < $port_margin} {
+      utl::error FLW 121 "eco: output port [get_full_name $port] holds [format %.3f $slack] ns, under its margin of $port_margin ns"
+    }
+  }
+}
 utl::info FLW 60 "eco: [expr {[llength [$block getInsts]] - $insts_before}] cells added"
 eco_report "repaired, before legalizing"
 

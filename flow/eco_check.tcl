@@ -6,6 +6,7 @@
 # exists only there (setup -0.13 ns at the top's first route, +0.240 ns at
 # sign-off) is no reason to route the level again.
 source $::env(SCRIPTS_DIR)/util.tcl
+source flow/eco_ports.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -28,6 +29,21 @@ if {$setup < 0} {
 if {$hold < 0} {
   incr misses
 }
+# Output ports of the core clock keep a hold margin of their own in the
+# functional mode (flow/eco_ports.tcl says why).
+set port_margin [eco_port_hold_margin]
+if {$mode eq "func" && $port_margin > 0} {
+  set short {}
+  foreach port [eco_port_hold_ports] {
+    set slack [eco_port_hold_slack $port]
+    if {$slack < $port_margin} {
+      lappend short "[get_full_name $port] [format %.3f $slack]"
+    }
+  }
+  incr misses [llength $short]
+  puts "eco: [llength $short] output ports under the port hold margin of $port_margin ns: [join $short {, }]"
+}
+
 puts $text
 puts "eco: mode $mode, setup [format %.3f [expr {$setup * 1e9}]] ns, hold [format %.3f [expr {$hold * 1e9}]] ns, $misses misses"
 set out [open $::env(RESULTS_DIR)/5_4_eco_$mode.misses w]
