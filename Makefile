@@ -79,7 +79,7 @@ hough_part-clock-trunk: hough_part-route
 PART_VIEWS = build/hough_part/views
 .PHONY: hough_part-abstract
 hough_part-abstract: hough_part-final
-	$(STAGE) hough_part abstract final "$(PART)/6_final.odb $(PART)/6_final.sdc flow/abstract.tcl" \
+	$(STAGE) hough_part abstract final "$(PART)/6_final.odb $(PART)/6_final.sdc flow/abstract.tcl flow/abstract_antenna.py" \
 	  "$(PART_VIEWS)/hough_part.lef $(PART_VIEWS)/hough_part_slow.lib $(PART_VIEWS)/hough_part_typ.lib $(PART_VIEWS)/hough_part_fast.lib" \
 	  abstract-views
 

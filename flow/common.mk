@@ -134,6 +134,8 @@ abstract-views:
 	  env -u TEST_CONTROLS_FREE VIEW_CORNER=$$corner VIEWS_DIR=$(WORK_HOME)/views ODB=$(RESULTS_DIR)/$(ABSTRACT_STAGE).odb \
 	    SDC=constraints/$(DESIGN_NAME).func.sdc $(OPENROAD_CMD) flow/abstract.tcl || exit 1; \
 	done
+	$(OPENROAD_EXE) -no_init -no_splash -exit -python flow/abstract_antenna.py $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb \
+	  $(WORK_HOME)/views/$(DESIGN_NAME).lef
 
 # opens, lost rules and narrowed trunks in a routed database, against the
 # route's own (flow/eco_opens.tcl)
