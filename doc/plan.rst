@@ -53,14 +53,14 @@ Levels and instances
      - ``ebsd_hough``
      - one
      - ``u_line_buffer``: RM_IHPSG13_2P_256x16_c2_bm_bist
-     - 29,422 of its own (9,000)
+     - 29,923 of its own (9,000)
    * - partition
      - ``hough_part``
      - ``u_part0`` to ``u_part3``, hardened once
      - ``u_bank0`` to ``u_bank3``: RM_IHPSG13_2P_512x32_c2_bm_bist
-     - 49,522 at ``LANES`` = 4 (17,000)
+     - 49,528 at ``LANES`` = 4 (17,000)
 
-The block holds 17 SRAMs and 227,510 placed cells (29,422 + 4 * 49,522),
+The block holds 17 SRAMs and 228,035 placed cells (29,923 + 4 * 49,528),
 against the specification's estimate of about 77,000. Section Cell count
 by unit gives the figures by unit and the reasons. The partition is one
 hardened block placed four times. It takes no parameter from the top, so
@@ -610,11 +610,11 @@ freeze and outline).
      - port edge south, facing ``u_part1``
    * - corridor
      - (24, 1,626.46) to (4,904.16, 1,826.46)
-     - 
+     -
      - 272 um tall under the notch
    * - front-end region
      - (1,624, 1,826.46) to (2,933.28, 3,428.46)
-     - 
+     -
      - line buffer in its north-east corner, against the notch
 
 The partitions in the south row are separated by plain channels of 39.7 um
@@ -694,8 +694,8 @@ core height leaves after four banks, each rounded down to whole rows:
      - MX
      - north, facing channel 1
    * - channel 1
-     - 
-     - 
+     -
+     -
      - 351.5 um, read registers, forwarding and adders of banks 0 and 1
    * - ``u_bank1``
      - (5.28, 578.87)
@@ -706,8 +706,8 @@ core height leaves after four banks, each rounded down to whole rows:
      - MX
      - north, facing channel 2
    * - channel 2
-     - 
-     - 
+     -
+     -
      - 351.5 um, the same for banks 2 and 3
    * - ``u_bank3``
      - (5.28, 1,369.95)
@@ -777,8 +777,12 @@ must come out of the route exactly as drawn, else the stage fails
 repaired after that, in a third session (``flow/route_antennas.tcl``):
 diodes go on the nets over a ratio and the router routes the changed nets
 with the trunks FIXED and patched, and the stage fails if a trunk's wire
-changes. The stock repair after the route is off, since in the route
-session it took up held trunk wire. Held as special
+changes or a trunk is left open. The router does not join a new pin to a
+FIXED wire (a diode put on a held trunk stayed unconnected in a trial), so
+a trunk that is itself over a rule loses its wire once its diode is placed
+and is routed again with it, then checked whole and FIXED. The stock
+repair after the route is off, since in the route session it took up held
+trunk wire. Held as special
 wiring instead, the trunks crashed the router's access-point writer and
 left shorts that a mending pass cured only by routing the trunks anew
 (2,140.5 um of partition trunk below Metal4 in the clean-checkout build of
@@ -793,7 +797,12 @@ below Metal4 that lies within one cell row (3.78 um) of the pin's box. One
 row leaves room for the stack and for the step to a free Metal4 track at
 the trunk's double pitch, and a longer wire below Metal4 is routing. The
 clock trunk check (``make clock-trunk``) sums trunk wire below Metal4
-outside that reach on both routed levels and fails on any.
+outside that reach on both routed levels and fails on any. In the third
+clean-checkout build (run record "Clean-checkout sign-off: third build")
+it found none at either level, not even as pin access: 317 trunk nets in
+the partition and 343 at the top, all on Metal4 and Metal5 at 0.40 um, but
+for 7.8 um of Metal4 at the top's single width in pieces of at most
+2.0 um. On the layout of 64a94c8 it had found 784.2 um and 3,435.6 um.
 
 Clock gates (sg13g2_slgcp_1, behind ``clock_gate``) gate the lanes and the
 sweep engine in each partition and the sorter at the top while they are
@@ -889,8 +898,8 @@ solves each level's grid statically at the workload's power (typical
 corner, 1.20 V), with ideal supplies at the level's own supply pins. The
 top's solution includes the 48.5 mW of each partition. ``make ir-drop``
 (``scripts/ir_drop.py``) reads the worst node of each net from the whole
-sign-off runs on the final databases of commit 9e7794d (layout of
-64a94c8):
+sign-off runs of the clean-checkout build (layout of commit 604c9a7, run
+record "Clean-checkout sign-off: third build"):
 
 .. list-table::
    :header-rows: 1
@@ -913,16 +922,16 @@ sign-off runs on the final databases of commit 9e7794d (layout of
      - 1.5%
    * - top
      - VDD
-     - 1.26 mV
-     - 0.105%
+     - 1.28 mV
+     - 0.106%
      - 1.5%
    * - top
      - VSS
-     - 1.36 mV
-     - 0.113%
+     - 1.38 mV
+     - 0.115%
      - 1.5%
 
-Added over both levels, the drop is 0.197% on VDD and 0.220% on VSS
+Added over both levels, the drop is 0.198% on VDD and 0.222% on VSS
 against 3% per rail, so the grid keeps the stripes of the first
 placement.
 
@@ -1180,8 +1189,58 @@ keeps 0.24 ns at fast in both directions with the end-of-life derates
 applied (section Partition ports). The flat figure of
 +0.014 ns is a port budget measured from a later reference than the
 top's. The partition's setup margin is the SRAM's access time, which the
-structure cannot shorten. The figures of the clean-checkout build are in
-the run record "Clean-checkout sign-off".
+structure cannot shorten. On the layout of the clean-checkout build (commit 604c9a7, run record
+"Clean-checkout sign-off: third build") the same figures read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Figure
+     - 64a94c8
+     - 604c9a7
+     - Worst path
+   * - partition setup, slow
+     - +0.044 ns
+     - +0.049 ns
+     - the ``pk_credit`` input port to ``u_peak_out/pk_credit_q``, a port
+       budget
+   * - partition hold, fast
+     - +0.060 ns
+     - +0.053 ns
+     - ``g_bank[1].u_acc_bank/weight_2[0]`` into the SRAM's inputs
+   * - top setup / hold
+     - +0.240 / +0.036 ns
+     - +0.237 / +0.073 ns
+     - setup: the ``band_tready`` input port to ``u_band_out``; hold:
+       ``u_peak_return/pk_data[138]`` to
+       ``u_sorter/g_stream[3].u_fifo/storage[1][9]``
+   * - flat hold, fast
+     - +0.014 ns
+     - +0.078 ns
+     - the ``pix_tready`` port before the post-route repair gave the
+       top's ``clk`` output ports 0.2 ns of hold: the flat mean clock
+       arrival at fast (1.507 ns) lies 0.151 ns later than the top's own
+       (1.356 ns), and the port held +0.109 ns in the top, -0.003 ns flat
+   * - flat hold into / out of a partition, fast
+     - +0.280 / +0.241 ns
+     - +0.302 / +0.229 ns
+     - ``u_peak_return/part_pk_credit[2]`` to
+       ``u_part2/u_peak_out/pk_credit_q``; ``u_part2/u_peak_out/pk_data[12]``
+       to ``u_peak_return/far_data[98]``
+   * - flat setup, slow
+     - +0.060 ns
+     - +0.071 ns
+     -
+   * - flat skew, slow
+     - 0.678 ns
+     - 0.676 ns
+     - earliest ``u_sobel/fetch_pixel[1]``, latest ``u_sorter/rank[0]``
+
+No target was eased and no margin given away elsewhere: the port delay
+cells sit on the paths from the output registers to the ports alone, and
+the top's worst setup path (+0.237 ns) starts at an input port, not at one
+of them.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1218,7 +1277,13 @@ routing's estimate. The post-route repair stage (``make LEVEL-eco``)
 extracts the routed level at both RC corners and, only where a sign-off
 mode misses a slew, capacitance, setup or hold limit, repairs on those
 parasitics
-and routes the changed nets again; a clean route passes unchanged. The
+and routes the changed nets again; a clean route passes unchanged. At the
+top, an output port of ``clk`` with less than 0.2 ns of hold in the
+functional mode also counts as a miss, and the stage puts a delay cell
+between the port's driver and the port (``flow/eco_ports.tcl``): the
+ports' budgets count from the mean clock arrival, which the top measures
+over its own registers and flat timing over every register of the block,
+0.151 ns later at the fast corner (section Thinnest margins). The
 trials behind both are in the run record "Post-route repair".
 
 .. list-table::
@@ -1286,13 +1351,13 @@ slow corner, and the top reads the partition as its abstract.
      - about 353,000 um2
    * - SRAM area
      - 602,601 um2
-     - 
+     -
    * - flip-flops
      - 4,395
-     - 
+     -
    * - placed utilization
      - 49.6% (aim 52% routed)
-     - 
+     -
    * - placed WNS, TNS at slow
      - +0.12 ns, 0
      - +0.79 ns, 0
@@ -1376,7 +1441,8 @@ Cell count by unit
 The specification estimates 17,000 cells for the partition, 9,000 for the
 top's own logic and about 77,000 placed cells for the block. The routed
 block holds about three times as many. The figures in this section are
-read from the final databases of commit 9e7794d (layout of 64a94c8) by
+read from the final databases of the clean-checkout build (layout of
+commit 604c9a7, run record "Clean-checkout sign-off: third build") by
 ``make unit-cells`` (``scripts/unit_cells.py``), which groups cells by the
 RTL instance in their hierarchical name. Placed cells are all standard
 cells except fill and decap cells (the kit has no tap cells). SRAMs and
@@ -1392,19 +1458,19 @@ partitions are counted apart.
      - Cell area
      - SRAMs
    * - partition
-     - 49,522
+     - 49,528
      - 17,000
-     - 730,487 um2
+     - 730,496 um2
      - 4, 602,601 um2
    * - top, own logic
-     - 29,422
+     - 29,923
      - 9,000
-     - 507,386 um2
+     - 509,157 um2
      - 1, 57,521 um2
    * - block, 4 partitions and the top
-     - 227,510
+     - 228,035
      - about 77,000
-     - 3,429,332 um2
+     - 3,431,139 um2
      - 17
 
 Registers are flip-flops and clock-gate latches. Flow buffers are the
@@ -1422,11 +1488,11 @@ unit. Cells without a unit name are listed by what put them there.
      - Tie cells
      - Flow buffers
    * - ``u_conv_engine``
-     - 15,311
-     - 184,951
+     - 15,309
+     - 184,924
      - 780
      - 745
-     - 1,302
+     - 1,300
    * - ``g_lane[0..3].u_vote_lane`` (4)
      - 10,006
      - 120,839
@@ -1440,20 +1506,20 @@ unit. Cells without a unit name are listed by what put them there.
      - 1,477
      - 914
    * - ``g_bank[0..3].u_acc_bank`` (4)
-     - 5,133
-     - 78,157
+     - 5,132
+     - 78,153
      - 568
      - 1,452
-     - 985
+     - 984
    * - ``u_bank_arbiter``
-     - 2,554
-     - 31,244
+     - 2,555
+     - 31,257
      - 170
      - 162
-     - 216
+     - 217
    * - ``u_grp_fifo``
      - 1,814
-     - 40,978
+     - 40,971
      - 406
      - 392
      - 235
@@ -1477,7 +1543,7 @@ unit. Cells without a unit name are listed by what put them there.
      - 111
    * - ``u_part_config``
      - 544
-     - 9,829
+     - 9,830
      - 96
      - 0
      - 101
@@ -1501,19 +1567,19 @@ unit. Cells without a unit name are listed by what put them there.
      -
    * - hold, repair and port buffers outside units
      - 911
-     - 8,513
+     - 8,502
      -
      -
      -
    * - ``hough_part``'s own logic, tie cells and antenna diodes
-     - 95
-     - 873
+     - 103
+     - 917
      - 5
      - 2
      -
    * - total
-     - 49,522
-     - 730,487
+     - 49,528
+     - 730,496
      - 4,397
      - 5,059
      -
@@ -1529,110 +1595,110 @@ unit. Cells without a unit name are listed by what put them there.
      - Tie cells
      - Flow buffers
    * - ``u_sorter``
-     - 16,847
-     - 257,986
+     - 16,891
+     - 258,839
      - 2,118
      - 2,025
-     - 2,303
+     - 2,347
    * - of which ``g_stream[0..3].u_fifo`` (4)
-     - 9,495
-     - 158,921
+     - 9,537
+     - 159,604
      - 1,448
      - 1,408
-     - 1,190
+     - 1,232
    * - ``u_regs``
-     - 1,941
-     - 37,277
+     - 1,921
+     - 36,932
      - 355
      - 0
-     - 343
+     - 323
    * - ``u_pixel_fifo``
-     - 1,334
-     - 22,711
+     - 1,348
+     - 22,840
      - 202
      - 192
-     - 168
+     - 182
    * - ``u_compactor``
-     - 1,210
-     - 18,614
+     - 1,219
+     - 18,639
      - 151
      - 147
-     - 160
+     - 169
    * - ``u_sobel``
-     - 1,195
-     - 20,430
+     - 1,182
+     - 20,229
      - 181
      - 176
-     - 105
+     - 92
    * - ``u_band_out``
-     - 1,049
-     - 16,184
+     - 1,016
+     - 15,633
      - 132
      - 130
-     - 193
+     - 160
    * - ``u_peak_return``
-     - 922
-     - 28,433
+     - 874
+     - 27,688
      - 368
      - 344
-     - 210
+     - 162
    * - ``u_broadcast``
-     - 862
-     - 21,352
+     - 858
+     - 21,288
      - 250
      - 216
-     - 91
+     - 87
    * - ``u_mask_threshold``
-     - 845
-     - 11,218
+     - 844
+     - 11,217
      - 66
      - 42
-     - 60
+     - 59
    * - ``u_reg_bridge``
-     - 566
-     - 10,874
+     - 559
+     - 10,836
      - 108
      - 99
-     - 114
+     - 107
    * - ``u_pix_in``
-     - 322
-     - 5,899
+     - 304
+     - 5,623
      - 51
      - 16
-     - 50
+     - 32
    * - ``u_line_buffer``, without its SRAM
-     - 213
-     - 2,845
+     - 210
+     - 2,814
      - 16
      - 142
-     - 55
+     - 52
    * - reset synchronizers and the sorter's clock gate
-     - 20
-     - 490
+     - 19
+     - 474
      - 5
      - 2
-     - 5
+     - 4
    * - clock tree
-     - 1,015
-     - 42,403
+     - 992
+     - 41,898
      -
      -
      -
    * - hold, repair and port buffers outside units
-     - 962
-     - 9,992
+     - 949
+     - 9,822
      -
      -
      -
-   * - ``ebsd_hough``'s own logic, tie cells and antenna diodes
-     - 119
-     - 678
+   * - ``ebsd_hough``'s own logic (38 port delay cells of the post-route repair), tie cells and antenna diodes
+     - 737
+     - 4,387
      - 0
      - 8
      -
    * - total
-     - 29,422
-     - 507,386
+     - 29,923
+     - 509,157
      - 4,003
      - 3,539
      -
@@ -1644,7 +1710,7 @@ Some costs apply to every unit. Every register is a scan flip-flop
 enable, so a register without reset has its reset pin tied high, and a
 register with an enable takes a multiplexer per bit. The floorplan step
 gives every tied pin a tie cell of its own, which makes 5,059 tie cells in
-the partition (10.2% of its placed cells) and 3,539 at the top (12.0%).
+the partition (10.2% of its placed cells) and 3,539 at the top (11.8%).
 Placement, the clock tree and timing repair add the buffers in the last
 column and the rows outside units.
 
@@ -1695,7 +1761,7 @@ reasons:
      - The four peak FIFOs hold one 44-bit entry per credit, eight each,
        so that they cannot overflow over the credit round trip (Design
        review, row 7). In scan flip-flops with hold multiplexers and tie
-       cells, read through an eight-way multiplexer each, they take 9,495
+       cells, read through an eight-way multiplexer each, they take 9,537
        cells. The insertion list holds twelve 43-bit entries and ranks a
        candidate against all twelve in one cycle, which takes twelve
        43-bit comparators and a multiplexer in front of every entry bit.

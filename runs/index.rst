@@ -190,6 +190,50 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 
      - `clock-trunk-routing`_
+   * - 16
+     - both
+     - b1d1d09 to cf18270
+     - sign-off (both failed)
+     - +0.229 (top)
+     - 0
+     - +0.090 (top)
+     - 0
+     - 0
+     - 
+     - `clean-checkout-second`_
+   * - 17
+     - hough_part
+     - ccab7ba
+     - sign-off PASS
+     - +0.049
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 730,496
+     - `clean-checkout-third`_
+   * - 18
+     - ebsd_hough
+     - 604c9a7
+     - sign-off PASS
+     - +0.237
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 509,157
+     - `clean-checkout-third`_
+   * - 19
+     - both (forced repair)
+     - 604c9a7
+     - routing, lvs, antenna PASS
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `post-route-repair-reroute`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -204,3 +248,5 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-signoff: clean-checkout-signoff.rst
 .. _clock-trunk-routing: clock-trunk-routing.rst
 .. _post-route-repair-reroute: post-route-repair-reroute.rst
+.. _clean-checkout-second: clean-checkout-second.rst
+.. _clean-checkout-third: clean-checkout-third.rst

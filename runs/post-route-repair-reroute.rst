@@ -145,3 +145,39 @@ which the router cannot mend while the trunk is fixed. Until the second
 route is shown whole at both levels, the stage fails rather than writing
 a broken database. The router's crash or a violation stops it, and the
 check stops it on any open, lost rule or narrowed trunk.
+
+Forced repair on the clean-checkout build
+-----------------------------------------
+
+The route stage now leaves every trunk FIXED, and the repair stage routes
+the changed nets around them. On copies of the routes of the third
+clean-checkout build (run record "Clean-checkout sign-off: third build"),
+the stage was forced with a hold margin of 0.09 ns (build variant
+``ecofix``), the final stage was run on each, and sign-off's routing, lvs
+and antenna checks were run on the results with configurations copied to
+``build/`` (``--only routing,lvs,antenna``, ``--out
+build/signoff/ecofix-part`` and ``ecofix-top``; the top's names the clean
+build's signed-off partition)::
+
+    ECO_HOLD_MARGIN=0.09 make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/LEVEL/config.mk \
+      WORK_HOME=build/LEVEL FLOW_VARIANT=ecofix NUM_CORES=4 eco-route
+    make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=ecofix do-6_final.sdc do-6_report do-gds
+
+=============================================== ==================== ====================
+Figure                                          hough_part           ebsd_hough
+=============================================== ==================== ====================
+hold buffers inserted                           22                   5
+cells added in all                              26                   6
+changed nets routed                             54                   21
+trunk nets routed again (over changed cells)    2                    1
+FIXED trunks held, with width patches           315                  342
+open nets / lost rules / narrowed trunks        0 / 0 / 0            0 / 0 / 0
+sign-off routing                                PASS (6 of 6)        PASS (6 of 6)
+sign-off lvs                                    PASS (10 of 10)      PASS (11 of 11)
+sign-off antenna                                PASS                 PASS
+=============================================== ==================== ====================
+
+The top's second repair in the clean build itself (40 cells, 88 nets, one
+trunk routed again, for the output ports' hold margin) is the layout that
+the top's whole sign-off run judged (run record "Clean-checkout sign-off:
+third build").

@@ -9,72 +9,82 @@ at 117.6 MHz (8.5 ns) to end-of-life timing, with 17 SRAM macros.
 
 ![partition hough_part, routed](runs/hough_part_final.png)
 
-The routed partition (commit 64a94c8): the four accumulator banks in the west column, logic to the east, ports on the north
-edge. The routed top is `runs/ebsd_hough_final.png`; at that scale it shows the four partitions, the line buffer and the
-notch, not the top's own cells.
+The routed partition of the clean-checkout build (commit 604c9a7): the four accumulator banks in the west column, logic to
+the east, ports on the north edge. `runs/ebsd_hough_final.png` shows the whole top (partitions, line buffer and notch);
+`runs/ebsd_hough_corridor.png` shows the top's arm and corridor, where its own cells, the line buffer and the clock trunk
+can be seen.
 
 ## Status
 
-The layout of commit 64a94c8 is **signed off**: the whole `signoff run`, with `--record`, gives SIGNOFF PASS on
-`hough_part` (28 checks passed, DRC with the kit's extra rules included) and then on `ebsd_hough` (30 checks passed) in
-both modes (`func`, `shift`) and all three corners. The top's DRC ran the kit's main rules with the partitions and SRAMs
-as black boxes and left out the extra rules (`[decks] extra_rules = false`, as sign-off's release does above 10,000
-cells). RTL freeze is declared at commit ae9406a, with the outline in `doc/plan.rst` (section RTL freeze and outline);
-the outline is now also a goal on the die area at both levels.
+`make signoff` was run from a fresh clone with an empty `build/` (run record "Clean-checkout sign-off: third build").
+Three fixes were pulled into the clone during the run, each before the stages that read it, and the top's post-route
+repair and final stage were run again by hand at commit 604c9a7 before the top's sign-off run; the layout that was judged
+is therefore that of commit 604c9a7. Results:
 
-Three items stand in `signoff/pending`: the two below, and `clean_signoff` (the clean-checkout run, further down).
+* `hough_part`: **SIGNOFF PASS** (28 checks passed, DRC with the kit's extra rules included, 86 minutes at `-j 8`).
+* `ebsd_hough`: **SIGNOFF PASS** (29 checks passed, on the partition's abstract; DRC with the kit's main rules, the partitions and
+  the line buffer as black boxes and the extra rules left out as sign-off's release does above 10,000 cells; 44 minutes at
+  `-j 4`).
+* Own checks: flat timing, insertion delay and skew, utilization, hold-buffer share, channels, clock trunk (no trunk wire
+  below Metal4 at either level), scan shift through all 19 chains and the four-state reset simulation pass. The strict
+  antenna deck (`make antenna-strict`) fails: 3 nets over a ratio of 220 (worst 310.0 at Metal4), all at hold cells
+  just inside `u_part0` and `u_part1` behind the partition inputs `cfg_data[20]`, `grp_data[27]` and `grp_data[24]`.
+* Wall time: 160 minutes from the start to the end of the top's sign-off run (the partition's and the top's flows 32 and 33
+  minutes, the partition's sign-off 86, the top's 44); `make signoff` ended 'failed', on its own-check step, which had found
+  flat hold 0.003 ns short at the fast corner on the first top (mended by the second repair) and the strict antenna
+  deck's nets.
 
-* clock trunk (own check): on the layout of 64a94c8, trunk wire below Metal4 away from pins, partition 784.2 um and top
-  3,435.6 um. The flow now routes the trunks alone on Metal4 and Metal5 at the end of global routing and holds them
-  while the other nets are routed (`doc/plan.rst`, section Clock structure; run record "Clock trunk routing"). In a
-  partition trial the routed trunks had no wire below Metal4.
-* antenna_hierarchy (a gap of the tool): sign-off's antenna check reads the partition through its abstract, which carries
-  no antenna values, so it cannot see the gates behind a partition pin. `make antenna-strict` stands in for it: it runs
-  a stricter copy of the kit's antenna deck, made at run time, on the merged top GDS, which credits a diode or driver to
-  a gate only from the layer that joins them. A net fails above a cumulative metal ratio of 220 (the deck's 200 plus
-  10%), at a cumulative via ratio of 20, or on any other antenna rule. Before the edge diodes the top had 35 nets over
-  220 (worst 401.4, at Metal4) and the partition none at 200. The top flow now places 652 diodes beside the partition
-  inputs and the gates that partition outputs drive, before global routing.
+Since the partition's abstract gave its pins no antenna values, neither the top's antenna repair nor sign-off's antenna
+check could see the gates behind a partition input (sign-off notes "not checked, for want of ANTENNAGATEAREA in the LEF:
+the inputs of hough_part"). Commit 9cf27e7 adds those values to the abstract (`flow/abstract_antenna.py`); with them on
+a copy, the top's own antenna check found one such net. That commit has not yet been through a build, so the figures
+below are of the layout of 604c9a7.
 
-The post-route repair (`make LEVEL-eco`) passes a route that meets every sign-off mode unchanged. When it must reroute,
-it holds the clock trunks and checks the written database for opens and lost rules (`flow/eco_opens.tcl`), but a forced
-reroute has not yet produced a whole database (run record "Post-route repair: second route"), so a late ECO is open work.
+Two items stand in `signoff/pending`:
 
-`make signoff` from a clean checkout does not pass at this commit. Run at commit 6650151 (run record "Clean-checkout
-sign-off"), it stopped in the partition's post-route repair after 37 minutes: the extracted route missed hold by under a
-picosecond in both modes, and the rerouting repair left 37 clock trunk nets broken (`DRT-0206`). Its partition route also
-had 2,140.5 um of trunk below Metal4, because the pass that mends shorts beside the held trunks routes them again. No
-level reached its sign-off run in that build, so the layout that signs off is still that of 64a94c8, built by that
-commit's flow, and every figure below is of that layout unless it names another run.
+* antenna_hierarchy (own key, a gap of the tool as run so far): sign-off's antenna check judges a partition input only
+  where the abstract gives it a gate area, and the signed-off abstract gives none; `make antenna-strict` stands in
+  for it. It runs a stricter copy of the kit's antenna deck, made at run time, on the merged top GDS, which credits a
+  diode or driver to a gate only from the layer that joins them; a net fails above a cumulative metal ratio of 220 (the
+  deck's 200 plus 10%), at a cumulative via ratio of 20, or on any other antenna rule.
+* clean_signoff: the clean-checkout run above is not from one commit, and the strict antenna deck fails on it.
+
+The clock trunk row has left `signoff/pending`: at both levels every trunk net lies on Metal4 and Metal5 at double width
+(partition 317 nets, top 343), with no wire below Metal4 even as pin access.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup / hold, sign-off | >= 0 | +0.044 ns / +0.060 ns | `signoff run signoff/hough_part.toml --record`, commit 64a94c8 |
-| Top setup / hold, sign-off | >= 0 | +0.240 ns / +0.036 ns (on the partition's views) | `signoff run signoff/ebsd_hough.toml --record`, commit 64a94c8 |
-| Flat setup / hold across the hierarchy | >= 0 | slow +0.060 / +0.189 ns, fast +3.113 / +0.014 ns | `make flat-timing`, commit 64a94c8 |
-| Clock insertion delay, flat | <= 5.1 ns | 3.839 ns slow, 1.931 ns fast | as above |
-| Clock skew, flat, every register and SRAM clock pin | <= 0.7 ns | 0.678 ns slow, 0.415 ns fast | as above |
-| Clock slew at typical | <= 150 ps | met at both levels (clocks check passes) | sign-off, commit 64a94c8 |
-| Max transition, data | 1.2 ns (Liberty's where lower) | met at both levels; closest: partition 0.431 ns at an SRAM input (limit 0.595 ns), top 1.098 ns | sign-off electrical, commit 64a94c8 |
-| Max capacitance | Liberty's | met at both levels; worst partition 54.21 fF, top 31.15 fF (limit 64 fF) | as above |
-| Partition utilization, routed | 52% | 53.0% | `make utilization` on the routed partition, commit 64a94c8 |
-| Hold-buffer share of cell area | <= 10% | partition 3.09%, top 2.62% | `make hold-share hold-share-top`, commit 64a94c8 |
-| Channels between partitions | <= 40 um | 39.68 um | `make partition-channels` on the routed top, commit 64a94c8 |
-| Routing overflow / DRC violations | 0 | 0 / 0 at both levels (router); partition DRC deck with the extra rules passes; top DRC deck (main rules) passes | flow, sign-off drc |
-| Power, workload activity | reported | partition 48.5 mW, top 215.9 mW (sign-off's figure for the top at its workload) | sign-off power, commit 64a94c8 |
-| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.092% (1.10 mV), VSS 0.107% (1.29 mV); top VDD 0.105% (1.26 mV), VSS 0.113% (1.36 mV); both levels VDD 0.197%, VSS 0.220% | `make ir-drop` on the whole sign-off runs of the final databases of commit 9e7794d (layout of 64a94c8) |
-| Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top`, commit 64a94c8 |
+| Partition setup / hold, sign-off | >= 0 | +0.049 ns (`pk_credit` port to `u_peak_out`) / +0.053 ns (into an SRAM) | `signoff run signoff/hough_part.toml --record`, clean build (ccab7ba) |
+| Top setup / hold, sign-off | >= 0 | +0.237 ns (`band_tready` port to `u_band_out`) / +0.073 ns (`u_peak_return` to the sorter's FIFO) (on the partition's views) | `signoff run signoff/ebsd_hough.toml --record`, clean build (604c9a7) |
+| Flat setup / hold across the hierarchy | >= 0 | slow +0.071 / +0.200 ns, fast +3.086 / +0.078 ns | `make flat-timing`, clean build (604c9a7) |
+| Clock insertion delay, flat | <= 5.1 ns | 3.820 ns slow, 1.926 ns fast | as above |
+| Clock skew, flat, every register and SRAM clock pin | <= 0.7 ns | 0.676 ns slow, 0.432 ns fast | as above |
+| Clock trunk below Metal4 beyond pin access | 0 | 0 um at both levels (was 784.2 um partition, 3,435.6 um top at 64a94c8) | `make clock-trunk`, clean build |
+| Clock slew at typical | <= 150 ps | partition 62.8 ps; top 52.5 ps | sign-off clocks, clean build |
+| Max transition, data | 1.2 ns (Liberty's where lower) | met at both levels; closest: partition 1.148 ns, top 1.039 ns | sign-off electrical, clean build |
+| Max capacitance | Liberty's | met at both levels; worst partition 49.36 fF, top 29.79 fF (limit 64 fF) | as above |
+| Partition utilization, routed | 52% | 53.0% | `make utilization` on the routed partition, clean build |
+| Hold-buffer share of cell area | <= 10% | partition 3.09%, top 2.48% | `make hold-share hold-share-top`, clean build |
+| Channels between partitions | <= 40 um | 39.68 um | `make partition-channels` on the routed top, clean build |
+| Routing overflow / DRC violations | 0 | 0 / 0 at both levels (router); partition DRC deck with the extra rules passes; top DRC deck (main rules) passes | flow, sign-off drc, clean build |
+| Antennas across the partition edge (strict deck, own check) | ratio <= 220 | FAIL: 3 nets over 220 (238.8, 245.0, 310.0 at Metal4), 2 from 200 to 220 | `make antenna-strict` on the top's merged GDS, clean build (604c9a7) |
+| Power, workload activity | reported | partition 48.5 mW, top 215.7 mW (sign-off's figure for the top at its workload) | sign-off power, clean build |
+| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.092% (1.10 mV), VSS 0.107% (1.29 mV); top VDD 0.106% (1.28 mV), VSS 0.115% (1.38 mV); both levels VDD 0.198%, VSS 0.222% | `make ir-drop` on the whole sign-off runs of the clean build |
+| Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top`, clean build |
+| Four-state reset simulation | pass | pass | `make reset-xsim`, clean build |
 | Sustained throughput, recorded-pattern workload | <= 60,000 cycles per pattern | 39,564 (51.2% of masked pixels vote) | bench run `workload` |
 | All pixels voting / strided worst case | reported | 57,363 / 19,924 cycles | bench runs `allvote`, `strided` |
 | LANES 2 and 3 against the model | pass | pass: 107,507 and about 74,000 cycles | `make lanes` |
-| Partition cells, estimate 17,000 | 34,000 at synthesis (locked ceiling) | 49,522 placed; 39,824 at synthesis, of which the size check counts 37,447 (at most 1.5 times the ceiling) | `make unit-cells` and sign-off size, final databases of commit 9e7794d (layout of 64a94c8) |
-| Top's own cells, estimate 9,000 | 18,000 at synthesis (locked ceiling) | 29,422 placed; 21,821 at synthesis, of which the size check counts 19,974 | as above |
-| Block cells, estimate about 77,000 placed | reported | 227,510 placed (29,422 + 4 x 49,522), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit | `make unit-cells`, as above |
-| RTL coverage, lines and branches | 90% | 99.9% and 99.4% | `signoff run --only coverage` |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30) and 90% (18 of 20) with both benches; as a release counts them (the design's bench alone) 86.7% (26 of 30) and 90% | `signoff run --only mutants`; the release count with a copy of the configuration without the second bench (run record "Mutants: third run") |
+| Partition cells, estimate 17,000 | 34,000 at synthesis (locked ceiling) | 49,528 placed; 39,824 at synthesis, of which the size check counts 37,447 (at most 1.5 times the ceiling) | `make unit-cells` and sign-off size, clean build |
+| Top's own cells, estimate 9,000 | 18,000 at synthesis (locked ceiling) | 29,923 placed; 21,821 at synthesis, of which the size check counts 19,974 | as above |
+| Block cells, estimate about 77,000 placed | reported | 228,035 placed (29,923 + 4 x 49,528), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit | `make unit-cells`, clean build |
+| RTL coverage, lines and branches | 90% | 99.8% and 99.0% (partition run); top 99.9% and 99.4% | sign-off coverage, clean build |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30) and 90% (18 of 20) with both benches; as a release counts them (the design's bench alone) 86.7% (26 of 30) and 90% | sign-off mutants, clean build; the release count with a copy of the configuration without the second bench (`--out build/signoff/mutants-own`, 624 s, at d7265f1) |
 
 Figures of the top that rest on the partition's abstract views are estimates; flat timing reads the partitions' own
-netlists and parasitics. The runs and their records are in `runs/`; the last is "Post-route repair".
+netlists and parasitics. The runs and their records are in `runs/`; the last is "Clean-checkout sign-off: third build".
+The post-route repair was forced on copies of both routed levels of that build (hold margin 0.09 ns): sign-off's routing,
+lvs and antenna checks pass on both (run record "Post-route repair: second route").
 
 ## Layout of the repository
 
@@ -110,7 +120,7 @@ synthesizes the top, and runs `signoff run --early` on both levels. It ends with
 `make signoff` rebuilds both levels to GDS, runs the whole `signoff run` on the partition and then on the top, and runs the
 project's own checks on the final databases: flat timing (`make flat-timing`), scan shift (`make scan-shift-part
 scan-shift-top`), clock trunk (`make clock-trunk`), the strict antenna deck (`make antenna-strict`), utilization, hold share,
-channels and the four-state reset simulation (`make checks`). It runs outside CI and takes a few hours, most of it in the DRC deck. Each own check has a `*-fails`
+channels and the four-state reset simulation (`make checks`). It runs outside CI; from a clean checkout it took 160 minutes at `-j 3` with `NUM_CORES=6`, most of it in the partition's DRC deck (run record "Clean-checkout sign-off: third build"). Each own check has a `*-fails`
 target that shows it failing on a bad input.
 
 Other targets: `make place` and `make final` (both levels through placement or to GDS), `make hough_part-final`,
