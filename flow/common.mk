@@ -104,11 +104,19 @@ trunk-reroute:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail; $(OPENROAD_CMD) flow/trunk_reroute.tcl 2>&1 | tee $(LOG_DIR)/5_2_trunk_reroute.log
 
-# route stage, third session: antenna repair (flow/route_antennas.tcl)
+# route stage, third session: antenna repair (flow/route_antennas.tcl),
+# again in a new session while nets are left, up to three rounds: the
+# top's first round of the clean-checkout build of e3f3539 left one net of
+# seven (u_sobel/gradient_valid, Metal2 ratio 313.7)
 .PHONY: route-antennas
 route-antennas:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	set -o pipefail; $(OPENROAD_CMD) flow/route_antennas.tcl 2>&1 | tee $(LOG_DIR)/5_2_route_antennas.log
+	set -o pipefail; for round in 1 2 3; do \
+	  ANTENNA_ROUND=$$round $(OPENROAD_CMD) flow/route_antennas.tcl 2>&1 | tee $(LOG_DIR)/5_2_route_antennas_$$round.log || exit 1; \
+	  left=$$(cat $(RESULTS_DIR)/5_2_antennas.left); \
+	  [ "$$left" = 0 ] && break; \
+	  echo "route-antennas: $$left nets over an antenna rule after round $$round"; \
+	done
 
 .PHONY: eco-route
 eco-route:

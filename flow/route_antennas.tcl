@@ -18,13 +18,16 @@ source flow/eco_opens.tcl
 source flow/trunk_fixed.tcl
 set block [ord::get_db_block]
 file mkdir $::env(REPORTS_DIR)
+# round of the repair (flow/common.mk runs up to three sessions)
+set round [expr {[info exists ::env(ANTENNA_ROUND)] ? $::env(ANTENNA_ROUND) : 1}]
+set tag 5_2_antennas_$round
 
-set nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas_before.log]
+set nets [check_antennas -report_file $::env(REPORTS_DIR)/${tag}_before.log]
 utl::info FLW 103 "$nets nets over an antenna rule after the route"
 if {$nets > 0} {
   # nets named in the report
   set violators {}
-  set in [open $::env(REPORTS_DIR)/5_2_antennas_before.log]
+  set in [open $::env(REPORTS_DIR)/${tag}_before.log]
   while {[gets $in line] >= 0} {
     if {[regexp {^Net:\s+(\S+)} $line -> name]} {
       lappend violators $name
@@ -32,7 +35,7 @@ if {$nets > 0} {
   }
   close $in
   if {[llength [lsort -unique $violators]] != $nets} {
-    utl::error FLW 114 "[llength [lsort -unique $violators]] nets named in 5_2_antennas_before.log, $nets counted"
+    utl::error FLW 114 "[llength [lsort -unique $violators]] nets named in ${tag}_before.log, $nets counted"
   }
   set trunks {}
   set released {}
@@ -55,10 +58,10 @@ if {$nets > 0} {
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
   utl::info FLW 115 "[llength $released] clock trunk nets over an antenna rule to be routed again with their diodes: $released"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_antennas_drc.rpt -droute_end_iter 10 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -droute_end_iter 10 -verbose 1
   set left [drt::detailed_route_num_drvs]
   if {$left > 0} {
-    utl::error FLW 105 "$left router violations after the antenna repair, see $::env(REPORTS_DIR)/5_2_antennas_drc.rpt"
+    utl::error FLW 105 "$left router violations after the antenna repair, see $::env(REPORTS_DIR)/${tag}_drc.rpt"
   }
   foreach {name shapes} $trunks {
     set net [$block findNet $name]
@@ -80,10 +83,14 @@ if {$nets > 0} {
     }
     trunk_wire_retype $net FIXED
   }
-  set nets [check_antennas -report_file $::env(REPORTS_DIR)/5_2_antennas_after.log]
+  set nets [check_antennas -report_file $::env(REPORTS_DIR)/${tag}_after.log]
   utl::info FLW 108 "$nets nets over an antenna rule after the repair"
   if {![design_is_routed -verbose]} {
     utl::error FLW 109 "unrouted nets after the antenna repair"
   }
   write_db $::env(RESULTS_DIR)/5_2_route.odb
 }
+# nets left for the next round
+set out [open $::env(RESULTS_DIR)/5_2_antennas.left w]
+puts $out $nets
+close $out
