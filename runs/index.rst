@@ -234,6 +234,17 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 
      - `post-route-repair-reroute`_
+   * - 20
+     - both
+     - e3f3539
+     - partition sign-off PASS; own checks (strict antenna FAIL); top sign-off running
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `clean-checkout-fourth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -250,3 +261,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _post-route-repair-reroute: post-route-repair-reroute.rst
 .. _clean-checkout-second: clean-checkout-second.rst
 .. _clean-checkout-third: clean-checkout-third.rst
+.. _clean-checkout-fourth: clean-checkout-fourth.rst

@@ -40,6 +40,14 @@ the inputs of hough_part"). Commit 9cf27e7 adds those values to the abstract (`f
 a copy, the top's own antenna check found one such net. That commit has not yet been through a build, so the figures
 below are of the layout of 604c9a7.
 
+A fourth clean-checkout build, of commit e3f3539 alone with no step by hand, was under way when this was written (run
+record "Clean-checkout sign-off: fourth build"). With the abstract's antenna values the top's repair mended
+`grp_data[24]`, and flat timing, clock trunk, scan shift, reset simulation, utilization, hold share and channels passed
+again; the strict antenna deck still failed on `cfg_data[20]` and `grp_data[27]` (238.8 and 245.0), and on one net
+(316.2) that the top's antenna repair session had left, which a second repair round mends (commit f23a32f, route stage
+repairs in up to three rounds). Its partition run gave SIGNOFF PASS (28 passed, setup +0.049, hold +0.053 ns); the top's
+run had not ended, and is expected to fail its antenna check on the net that the single repair round left.
+
 Two items stand in `signoff/pending`:
 
 * antenna_hierarchy (own key, a gap of the tool as run so far): sign-off's antenna check judges a partition input only
