@@ -51,7 +51,7 @@ hough_part-cts: hough_part-place
 	  do-4_1_cts do-4_cts
 
 hough_part-grt: hough_part-cts
-	$(STAGE) hough_part grt grt "$(PART)/4_cts.odb $(PART)/4_cts.sdc flow/trunk_pass.tcl flow/trunk_route.tcl" \
+	$(STAGE) hough_part grt grt "$(PART)/4_cts.odb $(PART)/4_cts.sdc flow/global_route.tcl flow/hough_part/global_route.tcl flow/hough_part/input_antennas.tcl flow/trunk_pass.tcl flow/trunk_route.tcl" \
 	  "$(PART)/5_1_grt.odb $(PART)/5_1_grt.sdc" \
 	  do-5_1_grt trunk-route
 
