@@ -1286,6 +1286,24 @@ over its own registers and flat timing over every register of the block,
 0.151 ns later at the fast corner (section Thinnest margins). The
 trials behind both are in the run record "Post-route repair".
 
+Antennas across the partition edge are counted at both levels. The
+partition's abstract gives each pin the gate area behind it and the
+diffusion area on it (``flow/abstract_antenna.py``), so the top's antenna
+repair and sign-off's antenna check see the partition's gates. Before its
+global route the top places a diode beside each partition input pin and
+beside each gate that a partition output drives
+(``flow/ebsd_hough/partition_antennas.tcl``). The partition's input pins
+are on Metal4, though, and a top diode joins the partition's wire only on
+Metal4, so a deck that credits a diode only from the layer that joins it
+does not count that diode against a Metal4 ratio. The partition therefore
+places a diode of its own beside each gate that an input drives, before
+its own global route (``flow/hough_part/input_antennas.tcl``, 112 diodes),
+and the router joins it on the lower layers. Sign-off's antenna check
+credits a diode joined on any layer and cannot see through the abstract's
+wire, so ``make antenna-strict`` runs a stricter copy of the kit's deck on
+the merged top GDS, with a ratio of up to 220 allowed (the deck's 200 and
+10%).
+
 .. list-table::
    :header-rows: 1
    :widths: 36 64

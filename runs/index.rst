@@ -245,6 +245,17 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 
      - `clean-checkout-fourth`_
+   * - 21
+     - both
+     - 9925215
+     - partition sign-off PASS; top sign-off FAIL (antenna, one net of the post-route repair); own checks pass but the strict antenna deck
+     - +0.043 / +0.345
+     - 0
+     - +0.056 / +0.087
+     - 0
+     - 0
+     - 731,112 / 506,033
+     - `clean-checkout-fifth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -262,3 +273,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-second: clean-checkout-second.rst
 .. _clean-checkout-third: clean-checkout-third.rst
 .. _clean-checkout-fourth: clean-checkout-fourth.rst
+.. _clean-checkout-fifth: clean-checkout-fifth.rst

@@ -16,6 +16,18 @@ can be seen.
 
 ## Status
 
+The latest run is `make signoff` from a fresh clone of commit 9925215 alone, with an empty `build/` and no step by hand
+(run record "Clean-checkout sign-off: fifth build", 294 minutes). `hough_part` gave **SIGNOFF PASS** (28 checks, goals
+included; setup +0.043 ns, hold +0.056 ns). `ebsd_hough` gave **SIGNOFF FAIL** on its antenna check alone: one net
+(`u_peak_return/far_data[5]`, Metal3 ratio 369.79 against 200) that the top's post-route repair routed again, with no
+antenna repair after that reroute. The strict antenna deck fails on the same net (372.3), while the partition inputs that
+failed it before are now under 220. Flat timing (slow +0.065/+0.197 ns, fast +3.158/+0.081 ns, skew 0.568 ns slow),
+clock trunk (0 um below Metal4 at both levels), scan shift through all 19 chains, the reset simulation, utilization,
+hold share and channels pass. The block is therefore not signed off; the rows stand in `signoff/pending`. The figures
+below are of the third build until the table is brought to this run.
+
+### Third build
+
 `make signoff` was run from a fresh clone with an empty `build/` (run record "Clean-checkout sign-off: third build").
 Three fixes were pulled into the clone during the run, each before the stages that read it, and the top's post-route
 repair and final stage were run again by hand at commit 604c9a7 before the top's sign-off run; the layout that was judged
