@@ -1277,7 +1277,12 @@ routing's estimate. The post-route repair stage (``make LEVEL-eco``)
 extracts the routed level at both RC corners and, only where a sign-off
 mode misses a slew, capacitance, setup or hold limit, repairs on those
 parasitics
-and routes the changed nets again; a clean route passes unchanged. At the
+and routes the changed nets again; a clean route passes unchanged. After
+that route, the antenna repair of the route stage runs again in sessions
+of its own (``flow/route_antennas.tcl``, up to three rounds) before the
+rows are filled (``flow/eco_fill.tcl``), since a rerouted net can break an
+antenna rule: in the clean-checkout build of commit 9925215 the top's
+reroute left ``u_peak_return/far_data[5]`` at a Metal3 ratio of 369.79. At the
 top, an output port of ``clk`` with less than 0.2 ns of hold in the
 functional mode also counts as a miss, and the stage puts a delay cell
 between the port's driver and the port (``flow/eco_ports.tcl``): the

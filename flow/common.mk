@@ -113,7 +113,7 @@ route-antennas:
 	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	set -o pipefail; for round in 1 2 3; do \
 	  ANTENNA_ROUND=$$round $(OPENROAD_CMD) flow/route_antennas.tcl 2>&1 | tee $(LOG_DIR)/5_2_route_antennas_$$round.log || exit 1; \
-	  left=$$(cat $(RESULTS_DIR)/5_2_antennas.left); \
+	  left=$$(cat $(RESULTS_DIR)/5_2_route_antennas.left); \
 	  [ "$$left" = 0 ] && break; \
 	  echo "route-antennas: $$left nets over an antenna rule after round $$round"; \
 	done
@@ -127,6 +127,16 @@ eco-route:
 	done
 	set -o pipefail; $(OPENROAD_CMD) $(ECO_TCL) 2>&1 | tee $(LOG_DIR)/5_4_eco.log
 	set -o pipefail; $(OPENROAD_CMD) flow/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_5_eco_route.log
+	set -o pipefail; if [ -f $(RESULTS_DIR)/5_5_eco_route.odb ]; then \
+	  for round in 1 2 3; do \
+	    ANTENNA_ROUND=$$round ANTENNA_STAGE=5_5_eco_route ANTENNA_SDC=5_4_eco.sdc $(OPENROAD_CMD) flow/route_antennas.tcl 2>&1 \
+	      | tee $(LOG_DIR)/5_5_eco_antennas_$$round.log || exit 1; \
+	    left=$$(cat $(RESULTS_DIR)/5_5_eco_route_antennas.left); \
+	    [ "$$left" = 0 ] && break; \
+	    echo "eco-route: $$left nets over an antenna rule after round $$round"; \
+	  done; \
+	  $(OPENROAD_CMD) flow/eco_fill.tcl 2>&1 | tee $(LOG_DIR)/5_6_eco_fill.log; \
+	fi
 
 # clock trunk wire by layer and width on the routed database
 .PHONY: clock-trunk-report
@@ -144,6 +154,22 @@ abstract-views:
 	done
 	$(OPENROAD_EXE) -no_init -no_splash -exit -python flow/abstract_antenna.py $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb \
 	  $(WORK_HOME)/views/$(DESIGN_NAME).lef
+
+# hand-off views of the routed level: timing model and parasitics in one
+# session a corner, constraints in one a mode
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff-corner handoff-mode
+handoff-corner:
+	mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	set -o pipefail; env -u TEST_CONTROLS_FREE HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  ODB=$(RESULTS_DIR)/6_final.odb SDC=constraints/$(DESIGN_NAME).func.sdc \
+	  $(OPENROAD_CMD) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$(HANDOFF_CORNER).log
+
+handoff-mode:
+	mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	set -o pipefail; env -u TEST_CONTROLS_FREE ODB=$(RESULTS_DIR)/6_final.odb SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef \
+	  SDC=constraints/$(DESIGN_NAME).$(MODE).sdc OUTPUT=$(HANDOFF_DIR)/$(DESIGN_NAME).$(MODE).sdc \
+	  $(OPENROAD_CMD) flow/handoff_sdc.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$(MODE).log
 
 # opens, lost rules and narrowed trunks in a routed database, against the
 # route's own (flow/eco_opens.tcl)

@@ -8,6 +8,7 @@ set in [open $::env(RESULTS_DIR)/5_4_eco.nets]
 set changed [string trim [read $in]]
 close $in
 if {$changed eq ""} {
+  file delete $::env(RESULTS_DIR)/5_5_eco_route.odb
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   puts "eco: no changed net, 5_route.odb passes as 6_1_fill.odb"
@@ -129,14 +130,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt -verbose 1 {*
 
 set violations [drt::detailed_route_num_drvs]
 
-# Antennas are not repaired here. repair_antennas put a diode on the top's
-# clk trunk in a forced repair and took up its FIXED wire, which the next
-# pass of the router in this session did not route again (FLW-0101). The
-# rerouted nets can break antenna rules (one net in the partition's
-# trial); the count is logged and sign-off's antenna check judges them.
-set antenna_nets [check_antennas]
-utl::info FLW 102 "eco: $antenna_nets nets over an antenna rule after the second route, not repaired"
-
 # width patches off
 foreach name $patched {
   set net [$block findNet $name]
@@ -149,31 +142,15 @@ foreach name $patched {
 if {$violations > 0} {
   utl::error FLW 68 "eco: $violations routing violations left, see $::env(REPORTS_DIR)/5_eco_route_drc.rpt"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-eco_check_route $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/5_route.odb $::env(REPORTS_DIR)/5_eco_route_check.rpt
-
-# parasitics as sign-off takes them, for the log
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/5_5_eco_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(RESULTS_DIR)/5_5_eco_fast.spef
-read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_5_eco_fast.spef
-file delete $::env(RESULTS_DIR)/5_5_eco_slow.spef $::env(RESULTS_DIR)/5_5_eco_fast.spef
-puts "eco: second route, extracted"
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
+# Antennas are repaired on the rerouted level in sessions of their own
+# (flow/route_antennas.tcl), ahead of the fill (flow/eco_fill.tcl). In this
+# session repair_antennas put a diode on the top's clk trunk and took up its
+# FIXED wire, which the router did not route again (FLW-0101); and with no
+# repair, the top's reroute in the clean-checkout build of 9925215 left
+# u_peak_return/far_data[5] at a Metal3 ratio of 369.79, which sign-off's
+# antenna check failed.
+write_db $::env(RESULTS_DIR)/5_5_eco_route.odb

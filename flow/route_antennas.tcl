@@ -13,14 +13,16 @@
 # then checked whole and FIXED, as flow/trunk_reroute.tcl does; every other
 # trunk must come out unchanged and whole.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set stage [expr {[info exists ::env(ANTENNA_STAGE)] ? $::env(ANTENNA_STAGE) : "5_2_route"}]
+set sdc [expr {[info exists ::env(ANTENNA_SDC)] ? $::env(ANTENNA_SDC) : "5_1_grt.sdc"}]
+load_design $stage.odb $sdc
 source flow/eco_opens.tcl
 source flow/trunk_fixed.tcl
 set block [ord::get_db_block]
 file mkdir $::env(REPORTS_DIR)
 # round of the repair (flow/common.mk runs up to three sessions)
 set round [expr {[info exists ::env(ANTENNA_ROUND)] ? $::env(ANTENNA_ROUND) : 1}]
-set tag 5_2_antennas_$round
+set tag ${stage}_antennas_$round
 
 set nets [check_antennas -report_file $::env(REPORTS_DIR)/${tag}_before.log]
 utl::info FLW 103 "$nets nets over an antenna rule after the route"
@@ -88,9 +90,9 @@ if {$nets > 0} {
   if {![design_is_routed -verbose]} {
     utl::error FLW 109 "unrouted nets after the antenna repair"
   }
-  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  write_db $::env(RESULTS_DIR)/$stage.odb
 }
 # nets left for the next round
-set out [open $::env(RESULTS_DIR)/5_2_antennas.left w]
+set out [open $::env(RESULTS_DIR)/${stage}_antennas.left w]
 puts $out $nets
 close $out

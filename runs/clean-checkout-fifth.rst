@@ -85,3 +85,40 @@ Flat timing (``make flat-timing``) passed: slow setup +0.065, hold
 all 19 chains and the 4 partition chains, the four-state reset simulation
 passed, and the channels are 39.68 um. IR drop passed at both levels; its
 per-rail figures were not read from this run.
+
+Antenna repair after the post-route reroute
+-------------------------------------------
+
+The post-route repair now writes its rerouted level before the fill
+(``5_5_eco_route.odb``), runs the route stage's antenna repair on it in
+sessions of its own (``flow/route_antennas.tcl``, up to three rounds) and
+fills the rows in a last session (``flow/eco_fill.tcl``). The top's
+post-route repair and final stage were run again with these files through
+``flow/stage.sh`` at ``NUM_CORES=6``, on a copy of this build's routed top
+and partition views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - nets over an antenna rule after the post-route reroute
+     - 1 (not repaired)
+     - 1 before the repair, 0 after
+   * - open nets, lost rules, narrowed trunks after the fill
+     - 0, 0, 0
+     - 0, 0, 0
+   * - worst slack after the second route, max / min
+     - +0.31 / +0.08 ns
+     - +0.31 / +0.08 ns
+   * - sign-off antenna (``--only antenna,routing``)
+     - FAIL, 369.79 at Metal3
+     - the net passes; the only item left is the pending row, which names
+       nothing that fails
+   * - sign-off routing
+     - PASS
+     - PASS
+
+The whole sign-off run and the own checks were not run on this top, so
+timing, LVS and DRC of it rest on the stages' own reports.
