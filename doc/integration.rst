@@ -1,0 +1,454 @@
+Integration
+===========
+
+``ebsd_hough`` is an L-shaped hard block for IHP SG13G2. It takes 72x72
+background-flattened EBSD patterns on an AXI4-Stream slave and sends the
+twelve strongest Kikuchi bands of each pattern as 64-bit beats on an
+AXI4-Stream master. The core runs on ``clk`` at 117.6 MHz (8.5 ns) and
+the register port on ``reg_clk`` at 30 MHz, asynchronous to ``clk``.
+Inside the block, one hardened partition (``hough_part``) is placed four
+times, and the block holds 17 SRAMs. The background-flattening block of
+the chip fills the north-east notch of the outline and feeds the pixel
+stream across the vertical edge of the notch.
+
+The block is not signed off yet. In the run "Clean-checkout sign-off:
+fifth build" the partition gave SIGNOFF PASS and the top failed its
+antenna check on one net, which the project's strict antenna check also
+finds (section Open items and estimates). What is seen at the ports and registers is
+specified in Interface, and the structure in Plan. Each figure below names
+the run that produced it.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze (Plan, section RTL freeze and
+outline). Coordinates are in um from the lower left corner of the
+bounding box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 12 32
+
+   * - Edge
+     - From, to
+     - Length
+     - Faces
+   * - south
+     - (0, 0) to (4,928.64, 0)
+     - 4,928.64
+     - chip
+   * - east
+     - (4,928.64, 0) to (4,928.64, 1,898.92)
+     - 1,898.92
+     - chip
+   * - notch floor
+     - (4,928.64, 1,898.92) to (2,957.76, 1,898.92)
+     - 1,970.88
+     - background-flattening block
+   * - notch vertical edge
+     - (2,957.76, 1,898.92) to (2,957.76, 3,452.5)
+     - 1,553.58
+     - background-flattening block, whose output pins face the pixel pins
+   * - north
+     - (2,957.76, 3,452.5) to (0, 3,452.5)
+     - 2,957.76
+     - chip
+   * - west
+     - (0, 3,452.5) to (0, 0)
+     - 3,452.5
+     - chip
+
+The bounding box is 4,928.64 x 3,452.5 um. The notch takes 40.0% of its
+width and 45.0% of its height, which leaves 13.95 mm2 to the block.
+Nothing of the block is placed or routed in the notch, on any layer.
+
+Three partitions stand in a row along the south edge and the fourth in the
+north-west arm above them. A corridor 200 um tall between the row and the
+arm carries the clock trunk and the streams to and from the partitions.
+The front end and its line buffer sit in the arm against the vertical edge
+of the notch, and the sorter, band output and register bridge at the west
+end of the corridor (Plan, section Floorplan).
+
+Pins
+----
+
+The pixel pins stand on the vertical edge of the notch, from 60 um above
+the notch floor at a 4.2 um pitch. All other pins are on the west edge,
+from 20 um above the top of the south row of partitions, and lie at the
+west end of the corridor. From south to north they are the test ports,
+the band stream, the clocks and resets at a wider pitch, and the register
+port. No pin lies on the south, east or north edge or on the notch floor.
+
+The tables below are written by ``scripts/pin_table.py``, which reads the
+pins from a database, and are kept in ``doc/pin_table.inc``. They were
+read from the routed database (``6_final.odb``) of the clean-checkout
+build of commit 9925215, which has no run record yet. The pins are placed
+by ``flow/ebsd_hough/pins.tcl`` before global placement and do not move
+after it, and the placed database (``3_place.odb``) of the same build
+gives the same tables. They are written again with::
+
+    openroad -python -no_init -exit scripts/pin_table.py \
+      build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/base/6_final.odb doc/pin_table.inc
+
+.. include:: pin_table.inc
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 17 17 16 18
+
+   * - Clock
+     - Period
+     - Insertion delay, slow
+     - Insertion delay, fast
+     - Skew, slow / fast
+     - Run
+   * - ``clk``
+     - 8.5 ns (117.6 MHz)
+     - 3.789 ns
+     - 1.916 ns
+     - 0.568 / 0.397 ns
+     - "Clean-checkout sign-off: fifth build"
+   * - ``reg_clk``
+     - 33.333 ns (30 MHz)
+     - 0.735 ns
+     - 0.338 ns
+     - 0.034 / 0.019 ns
+     - "Clean-checkout sign-off: fifth build"
+
+Insertion delay is the latest clock arrival, counted from the clock pin of
+the block, at any register or SRAM clock pin of the hierarchy. Skew is the
+spread of those arrivals. Both come from flat timing (``make
+flat-timing``) on the extracted netlists of the top and the four
+partitions, with propagated clocks and the end-of-life derates. The
+``clk`` figures were measured again, unchanged, in the run "Clean-checkout
+sign-off: fourth build". The ``reg_clk`` figures are those of an earlier
+layout (commit a42778d), because the later run records give ``clk``
+alone. The specification's limits are 5.1 ns of insertion delay and
+0.7 ns of skew.
+
+The ``clk`` trunk runs from the west edge along the corridor to the clock
+pin of each partition, and each partition builds a tree from its pin. The
+timing views of the partition give 1.40 to 1.72 ns from that pin to its
+registers at slow, 0.92 to 1.15 ns at typical and 0.66 to 0.84 ns at fast
+(run "Partition: second route and first whole sign-off"). ``reg_clk`` has
+a small tree at the west end only.
+
+The port budgets count from the mean clock arrival at the registers of the
+top, not from the clock pin (section Port timing). The chip's tree must
+therefore clock the registers that drive and receive the ports of the block
+at that mean arrival, treating each clock pin of the block as a sink with
+that internal delay. At the fast corner the mean arrival is 1.356 ns over
+the registers of the top and 1.507 ns over all registers of the block (Plan,
+section Thinnest margins, layout of the run "Clean-checkout sign-off: third
+build"). The two clocks need no relation between their trees, because the
+block synchronizes each crossing between them.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 26
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Share of the period
+   * - ``pix_tdata``, ``pix_tvalid``, ``pix_tuser``, ``pix_tlast``
+     - ``clk``
+     - 3.0 ns
+     -
+     - 35%
+   * - ``pix_tready``
+     - ``clk``
+     -
+     - 4.25 ns
+     - 50%
+   * - ``band_tdata``, ``band_tvalid``, ``band_tlast``
+     - ``clk``
+     -
+     - 4.25 ns
+     - 50%
+   * - ``band_tready``
+     - ``clk``
+     - 3.0 ns
+     -
+     - 35%
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 15.0 ns
+     -
+     - 45%
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 15.0 ns
+     - 45%
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 24% in functional mode, 5% in shift
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - 6% in functional mode, 5% in shift
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - at most 8.5 ns to the synchronizers
+     -
+     - asynchronous
+
+The delays are the share of each path outside the block. The minimum delay
+is 0 ns on all ports, so hold is checked as if the outside added nothing. In
+the analysis each input is driven by an sg13g2_buf_4 and each output drives
+10 fF, and the chip must neither drive an input more weakly nor load an
+output more heavily. These values are those of the SDC
+(``constraints/ebsd_hough.func.sdc``) and of the port entries of sign-off in
+``signoff/ebsd_hough.toml`` and its limits file. In shift mode both clocks
+run at 40 ns, and the stream and register ports keep their delays in ns.
+
+The thinnest port path is the ``band_tready`` input into ``u_band_out``,
+with +0.237 ns of setup at slow. The post-route repair puts a delay cell
+on any ``clk`` output port of the top with less than 0.2 ns of hold, and
+flat hold over the whole block is then +0.078 ns at fast. Both figures are
+from the run "Clean-checkout sign-off: third build".
+
+Resets and start-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 22 28
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - the ``clk`` domain: front end, sorter, registers and the four
+       partitions
+     - 4 ``reg_clk`` periods (133.3 ns, 15.7 ``clk`` periods), with both
+       clocks running
+     - two-stage synchronizer at the top, then a second in each partition
+   * - ``reg_rst_n``
+     - the ``reg_clk`` side of the register bridge
+     - 4 ``reg_clk`` periods, with both clocks running
+     - two-stage synchronizer in the ``reg_clk`` domain
+
+Both resets are active low and asserted asynchronously. They may be
+asserted and released in either order, alone or together. Interface
+(section Resets) gives the outcome of a register access in flight in each
+case. After ``rst_n`` is released, each partition clears its accumulator
+(512 ``clk`` cycles) and then returns its credits. ``pix_tready`` stays
+low until all four have done so, and ``STATUS.READY`` then reads 1. While
+``rst_n`` is low, ``pix_tready`` and ``band_tvalid`` are low, and
+``reg_ack`` is low while either side is in reset.
+
+At power-up the chip runs both clocks, holds both resets low for at least
+the minimum length, releases them, and waits for ``pix_tready`` or
+``STATUS.READY`` before it sends pixels. ``scan_en`` and ``test_mode`` are
+held at 0 in functional operation.
+
+Streams and throughput
+----------------------
+
+The pixel stream is specified in Interface, section Pixel stream, the band
+beats in section Sorting and band beats, and the register port in section
+Register port. A pattern is 5,184 pixels in raster order. It yields twelve
+64-bit beats, strongest band first, with ``band_tlast`` on the twelfth,
+and results leave in the order of the patterns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pattern
+     - Cycles per pattern
+     - Run
+   * - recorded patterns, 51.2% of masked pixels voting
+     - 39,564
+     - bench run ``workload`` in the run "Bench: first run on the
+       complete RTL", and sign-off's goal in the run "Clean-checkout
+       sign-off: third build"
+   * - every masked pixel voting
+     - 57,363
+     - bench run ``allvote`` (RTL of commit 96a3609)
+   * - voting pixels spaced so that no group fills
+     - 19,924
+     - bench run ``strided`` (RTL of commit 96a3609)
+
+The specification's limit is 60,000 cycles per pattern on the recorded
+patterns, about 1,960 patterns per second. The measured 39,564 cycles give
+about 2,970 patterns per second at 117.6 MHz.
+
+Power
+-----
+
+The block has two supply nets, ``VDD`` and ``VSS``, at 1.20 V nominal. The
+SRAMs' ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside the block.
+The supply pins are the ring and stripes of the top grid on TopMetal1 and
+TopMetal2 (table Supply pins above), and the chip's grid joins the block
+there. The ring follows the south and west edges in full, and the north and
+east edges as far as the notch. No ring side runs along the two edges of the
+notch. The TopMetal2 stripes run east to west across the block, and the
+TopMetal1 stripes of the top stop at the partitions, whose own TopMetal1
+straps lie under the TopMetal2 stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Level
+     - Layers
+     - Structure
+   * - top
+     - Metal1, Metal5, TopMetal1, TopMetal2
+     - A ring on TopMetal1 and TopMetal2 (5.0 um wide, 2.0 um apart,
+       4.5 um outside the core), stripes on TopMetal1 and TopMetal2
+       (2.2 um wide, 75.6 um pitch), Metal1 follow-pin rails, and Metal5
+       straps over the line buffer. The TopMetal2 stripes cross the
+       partitions and join their TopMetal1 straps by vias.
+   * - partition
+     - Metal1, Metal5, TopMetal1
+     - Metal1 follow-pin rails joined to TopMetal1 straps (2.2 um wide,
+       75.6 um pitch), which are the partition's supply pins, and Metal5
+       straps over the SRAMs only.
+
+The specification's static IR-drop limit of 3% per rail applies to the
+block. It is split as 1.5% within the partitions and 1.5% in the top grid,
+because the drops of the two levels add. Sign-off solves each level
+statically, at the typical corner and the power of the workload, with ideal
+supplies at the supply pins of that level. The drop in the chip's grid up
+to the pins of the block is not included and adds to these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Grid
+     - VDD
+     - VSS
+     - Run
+   * - partition
+     - 1.10 mV, 0.092%
+     - 1.29 mV, 0.107%
+     - "Clean-checkout sign-off: third build"
+   * - top
+     - 1.28 mV, 0.106%
+     - 1.38 mV, 0.115%
+     - as above
+   * - both levels added
+     - 0.198%
+     - 0.222%
+     - as above
+
+In the same run, sign-off gives 215.7 mW for the top at the workload,
+with each partition counted at the 48.5 mW of its own run.
+
+Routing over the block
+----------------------
+
+The chip routes no signal over the block, on any layer. The block routes
+its signals on Metal2 to Metal5 (Metal1 within cells) and carries its
+grid on Metal1, Metal5, TopMetal1 and TopMetal2. TopMetal2 is the top
+metal of the kit, so no layer is left above the block. Sign-off holds the
+top to Metal5 for signals and TopMetal2 for supply, and the partition to
+Metal5 and TopMetal1 (``[routing]`` in ``signoff/ebsd_hough.toml`` and
+``signoff/hough_part.toml``). The chip connects to the block only at its
+signal pins and its supply pins.
+
+The notch and the layers over it belong to the background-flattening
+block (section Outline). Between the core and the edges of the block lie
+the supply ring and the pins, in a margin of 24 to 26.46 um.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, and the block has 19 scan chains. No
+chain mixes ``clk`` and ``reg_clk``, so no lockup latch is needed, and no
+chain ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 28
+
+   * - Chains
+     - Clock
+     - Registers
+     - Flip-flops
+   * - 0 to 15
+     - ``clk``
+     - chain ``k`` of ``u_part<p>`` for chain ``4*p + k``
+     - 1,098 or 1,099 each
+   * - 16, 17
+     - ``clk``
+     - the ``clk`` registers of the top
+     - 1,965 and 1,964
+   * - 18
+     - ``reg_clk``
+     - the ``reg_clk`` side of the register bridge
+     - 73
+
+The lengths are those of the run "Top: first route to GDS". The chains
+are stitched on the placed flip-flops in each build. ``make
+scan-shift-part scan-shift-top`` shifted through all 19 on the final
+netlists in the run "Clean-checkout sign-off: third build".
+
+The test sequence is:
+
+#. Hold ``rst_n`` and ``reg_rst_n`` high. With ``test_mode`` at 1 the
+   reset pins reach the flip-flops directly, past the synchronizers, and
+   must stay inactive through shift and capture.
+#. Set ``test_mode`` to 1 and keep it there for the whole test. It also
+   enables the clock gates.
+#. Set ``scan_en`` to 1 and shift with both clocks at 40 ns (25 MHz),
+   pulsing ``clk`` and ``reg_clk`` at different times within each period.
+   A load of the longest chain (1,965 bits) takes 78.6 us.
+#. Set ``scan_en`` to 0 for one capture pulse of each clock, again at
+   different times. Then set it to 1 and unload while the next load goes
+   in.
+
+The scan shift simulation applies this sequence. It captures and unloads
+at the partition level, and only shifts at the top level.
+
+Open items and estimates
+------------------------
+
+The following were not checked, or rest on an estimate:
+
+* SRAM fast corner. The kit's SRAMs have a fast view at 1.32 V and -55 C
+  only, which the flow, sign-off and flat timing pair with the cells'
+  fast_1p32V_m40C corner. Hold at fast on paths through an SRAM is
+  therefore not checked with the SRAMs at -40 C.
+* DRC of the top. It runs with the main rules of the kit only,
+  because sign-off's release leaves the extra rules out above 10,000
+  cells, and takes the partitions and the line buffer as black boxes. The
+  partition passes DRC with the extra rules in the run "Clean-checkout
+  sign-off: third build".
+* Antennas across the partition edge (``antenna_hierarchy`` in
+  ``signoff/pending``, a fault of the tool). Sign-off's antenna check reads
+  a partition pin's gate and diffusion area from the abstract, but not the
+  partition's wire below it, and credits a diode joined on any layer.
+  ``make antenna-strict`` stands in for it on the merged GDS. In the run
+  "Clean-checkout sign-off: fifth build" it fails on one net over its
+  ratio of 220 (372.3 at Metal4, ``u_peak_return/far_data[5]``), a net
+  that the top's post-route repair routed again. No partition input is
+  over 220 in that run.
+* Top sign-off. In the run "Clean-checkout sign-off: fifth build", made
+  from one commit, the partition gave SIGNOFF PASS and the top failed its
+  antenna check on that same net (``ebsd_hough:antenna`` and
+  ``clean_signoff`` in ``signoff/pending``).
+* Top timing. Sign-off timing of the top reads the partition's abstract
+  views, and its figures are estimates. Flat timing reads the partitions'
+  netlists and parasitics.
+* Clock trunk spacing. Double spacing between a clock trunk and the nets
+  routed after it is neither held by the route nor measured (run record
+  "Clock trunk routing").
+* Supply. Only the static IR drop was solved (section Power), and current
+  density in the grid is not judged.

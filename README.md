@@ -143,6 +143,15 @@ scan-shift-top`), clock trunk (`make clock-trunk`), the strict antenna deck (`ma
 channels and the four-state reset simulation (`make checks`). It runs outside CI; from a clean checkout it took 160 minutes at `-j 3` with `NUM_CORES=6`, most of it in the partition's DRC deck (run record "Clean-checkout sign-off: third build"). Each own check has a `*-fails`
 target that shows it failing on a bad input.
 
+`make handoff` writes the views for chip integration of both levels into `build/handoff/`: the GDS, the abstract LEF, the
+Liberty model and the SPEF at the slow, typical and fast corners, the netlist with and without the cells that have no
+function (fill, decap and antenna diodes, `LEVEL.physical.v` and `LEVEL.v`), and the SDC of the `func` and `shift` modes.
+The top's LEF gives the bounding box as its size and the L as a polygon on the OVERLAP layer, and it has no pin or
+obstruction in the notch. The Liberty models contain no derate; the comment at the head of each gives the derates of its SDC
+and the clock latency from its clock pin. `MANIFEST` lists every file with its size and sha256, and `make handoff-manifest-fails`
+and `make handoff-lef-fails` show the manifest and the notch check failing. The stage fingerprints include `NUM_CORES`, so
+`make handoff` is run with the value that the levels were built with, or every stage runs again.
+
 Other targets: `make place` and `make final` (both levels through placement or to GDS), `make hough_part-final`,
 `make ebsd_hough-final`, `make checks-fails`, `make hough_part-timing ebsd_hough-timing`,
 `make check-floorplan`, `make early-hough_part early-ebsd_hough`, `make cases`, `make model-check`, `make bench`, `make lanes`,
