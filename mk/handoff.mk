@@ -90,3 +90,30 @@ handoff-lef-fails:
 	! openroad -no_init -no_splash -threads 1 -exit -python flow/handoff_lef.py \
 	  $(call handoff_results,ebsd_hough)/6_final.odb $(LEF_FAILS)/ebsd_hough.lef > $(LEF_FAILS)/lef.log 2>&1
 	grep 'handoff_lef: FAIL, a pin shape on Metal4 at 4000 3000 4000.2 3000.7 lies outside the outline' $(LEF_FAILS)/lef.log
+
+# reports handed over: power, IR drop, clock trunk and scan chains
+# These read the sign-off runs, the routed databases and the scan shift log
+# of a finished `make signoff` and never start the flow.
+HANDOFF_REPORTS = build/handoff_reports
+HANDOFF_REPORTS_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: handoff-reports handoff-reports-fails
+handoff-reports:
+	mkdir -p $(HANDOFF_REPORTS)
+	for level in hough_part ebsd_hough; do \
+	  python3 scripts/ir_drop.py $(SIGNOFF_OUT)/$$level > $(HANDOFF_REPORTS)/ir_$$level.log || exit 1; \
+	  $(CHECKS_OPENROAD) scripts/clock_trunk_report.py $(call handoff_results,$$level)/6_final.odb \
+	    > $(HANDOFF_REPORTS)/clock_trunk_$$level.log || exit 1; \
+	done
+	python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --logs $(HANDOFF_REPORTS) \
+	  --scan-log $(SCAN_SHIFT_BUILD)/top/run.log --run "$(HANDOFF_REPORTS_RUN)" --output runs/handoff-reports.rst
+
+# A scan log whose last chain failed must stop the excerpt.
+handoff-reports-fails:
+	mkdir -p $(HANDOFF_REPORTS)/fails
+	sed -e 's/^SCAN SHIFT PASS chain 18:/SCAN SHIFT FAIL chain 18:/' -e 's/^SCAN SHIFT PASS$$/SCAN SHIFT FAIL/' \
+	  $(SCAN_SHIFT_BUILD)/top/run.log > $(HANDOFF_REPORTS)/fails/run.log
+	! python3 scripts/handoff_reports.py --signoff $(SIGNOFF_OUT) --logs $(HANDOFF_REPORTS) \
+	  --scan-log $(HANDOFF_REPORTS)/fails/run.log --run test --output $(HANDOFF_REPORTS)/fails/excerpt.rst \
+	  > $(HANDOFF_REPORTS)/fails/check.log 2>&1
+	grep 'handoff_reports: FAIL, .* does not end in SCAN SHIFT PASS' $(HANDOFF_REPORTS)/fails/check.log
