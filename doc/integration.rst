@@ -417,6 +417,42 @@ The test sequence is:
 The scan shift simulation applies this sequence. It captures and unloads
 at the partition level, and only shifts at the top level.
 
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``
+after ``make signoff``, with ``MANIFEST`` giving each file's size and
+sha256 (README, section Hand-off views). The partition's LEF and Liberty
+are, below the notes at their head, the very files that the top was built
+and signed off on (``build/hough_part/views/``), and ``make handoff``
+fails where they differ. Both Liberty models are written one corner per
+session from an SDC without driving cells, with the capacitance scaled as
+in sign-off's RC corners (1.12 at slow, 0.88 at fast). Their arcs carry
+no derate, so the chip's end-of-life derates apply to them once, as to any
+cell. The notes at the head of each model give the SDC's derates and the
+clock latency from each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final layout, with the partitions and SRAMs merged
+   * - ``LEVEL.lef``
+     - the abstract; the top's as the bounding box with the L on the
+       OVERLAP layer, and no pin or obstruction in the notch
+   * - ``LEVEL_CORNER.lib``
+     - timing model at slow, typ and fast
+   * - ``LEVEL.v``, ``LEVEL.physical.v``
+     - netlist without and with the fill, decap and antenna cells
+   * - ``LEVEL_CORNER.spef``
+     - parasitics at the slow, typ and fast RC corners, to be read with
+       ``LEVEL.physical.v``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode
+
 Open items and estimates
 ------------------------
 

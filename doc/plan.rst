@@ -942,10 +942,11 @@ Scan is inserted in each level with full scan. Every flip-flop is replaced
 by its scan twin at the floorplan stage (``scan_replace``), ahead of the
 grid, and its scan enable is joined to ``scan_en``, so placement and
 timing see the scan cells and the enable's tree from the start. The
-chains are not stitched yet, and the partition ties ``scan_out`` low until
-they are. Chains never mix ``clk`` and
-``reg_clk``, so no lockup latch is needed, and no chain ends on a
-synchronizer's first stage.
+chains are stitched on the placed flip-flops after detailed placement
+(``flow/hough_part/scan_chains.tcl`` and ``flow/ebsd_hough/scan_chains.tcl``),
+so each link is a short hop, and the clock tree and every later stage see
+them. Chains never mix ``clk`` and ``reg_clk``, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -954,23 +955,27 @@ synchronizer's first stage.
    * - Chains
      - Clock
      - Registers
-     - Length (estimate)
+     - Length
    * - partition 0 to 3
      - ``clk``
      - all of the partition, equal lengths
-     - about 1,100 (4,395 / 4)
+     - 1,098 or 1,099
    * - top 0 to 15
      - ``clk``
      - chain k of ``u_part<p>`` for chain 4 * p + k
-     - about 1,100
+     - 1,098 or 1,099
    * - top 16, 17
      - ``clk``
      - the top's own ``clk`` registers
-     - open until the chains are stitched
+     - 1,965 and 1,964
    * - top 18
      - ``reg_clk``
      - the ``reg_clk`` side of the register bridge
-     - about 80
+     - 73
+
+The lengths are those that the scan shift simulation counted on the final
+netlists of the run "Clean-checkout sign-off: fifth build"; the chain list
+of each build is in ``runs/handoff-reports.rst``.
 
 A load of 1,100 bits takes 1,100 * 40 ns = 44 us at 25 MHz. A short script
 simulates a shift through every chain of the netlist at both levels.
@@ -1404,7 +1409,8 @@ the ``conv_engine`` taps to the product, about 21 stages, with +0.37 ns.
 The hold violations are at the SRAM inputs in the partition and are
 repaired after the clock tree.
 
-The following figures are still open:
+The following figures were still open at first placement. The later
+sections and the run records give each of them:
 
 * cell counts: both syntheses are more than twice the specification's
   estimates and 12% (partition) and 21% (top) above the locked limits,
@@ -1415,7 +1421,6 @@ The following figures are still open:
   share.
 * routing, the partition's abstract per corner from the routed partition,
   and flat timing across the hierarchy.
-* scan chain stitching and the length of top chains 16 and 17.
 * power at the workload's activity, and the grid's IR drop.
 * the die outline, which is fixed at RTL freeze.
 

@@ -65,8 +65,18 @@ $(filter $(foreach mode,$(HANDOFF_MODES),%-$(mode)),$(HANDOFF_STEPS)): handoff-%
 	$(call orfs,$(firstword $(subst -, ,$*))) handoff-mode MODE=$(lastword $(subst -, ,$*)) HANDOFF_DIR=$(HANDOFF)
 
 # manifest
-handoff-manifest: $(HANDOFF_STEPS)
+handoff-manifest: $(HANDOFF_STEPS) handoff-same-views
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_FILES)
+
+# The partition's Liberty and LEF handed over must be, below their notes,
+# the views that the top was built and signed off on.
+.PHONY: handoff-same-views
+handoff-same-views: $(filter handoff-hough_part-%,$(HANDOFF_STEPS))
+	for corner in $(HANDOFF_CORNERS); do \
+	  cmp <(sed '1,/^ \*\/$$/d' $(HANDOFF)/hough_part_$$corner.lib) build/hough_part/views/hough_part_$$corner.lib || exit 1; \
+	done
+	cmp <(sed 1d $(HANDOFF)/hough_part.lef) build/hough_part/views/hough_part.lef
+	@echo "handoff: the partition's Liberty and LEF equal the views that the top reads"
 
 # An empty timing model and a missing SDC must each be named.
 MANIFEST_FAILS = build/handoff-manifest-fails

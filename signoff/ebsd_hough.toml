@@ -14,7 +14,10 @@ gds = "build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/base/6_final.gds"
 [decks]
 extra_rules = false
 
-# clocks, resets and test ports, and every port in shift
+# every port
+# The entries of the limits file tighten the stream and register ports in
+# func, so this budget binds the clocks, resets and test ports, and every
+# port in shift.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 2.0]
