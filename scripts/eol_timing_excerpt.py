@@ -274,8 +274,11 @@ def path_text(path):
 
 
 def shown(path, root):
-    inside = os.path.isabs(path) and path.startswith(os.path.abspath(root) + os.sep)
-    return os.path.relpath(path, root) if inside else path
+    # build/ may be a link, so both sides are resolved
+    real_root = os.path.realpath(root)
+    real_path = os.path.realpath(path) if os.path.isabs(path) else path
+    inside = os.path.isabs(real_path) and real_path.startswith(real_root + os.sep)
+    return os.path.relpath(real_path, real_root) if inside else path
 
 
 scale = {}
