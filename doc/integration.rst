@@ -11,10 +11,10 @@ times, and the block holds 17 SRAMs. The background-flattening block of
 the chip fills the north-east notch of the outline and feeds the pixel
 stream across the vertical edge of the notch.
 
-The block is not signed off yet. In the run "Clean-checkout sign-off:
-fifth build" the partition gave SIGNOFF PASS and the top failed its
-antenna check on one net, which the project's strict antenna check also
-finds (section Open items and estimates). What is seen at the ports and registers is
+The block is signed off: the release runs of both levels gave SIGNOFF
+PASS on the layout of the run "Clean-checkout sign-off: sixth build"
+(run "Release 1.0"), and every check of the project's own passed on
+that build. What is seen at the ports and registers is
 specified in Interface, and the structure in Plan. Each figure below names
 the run that produced it.
 
@@ -81,8 +81,8 @@ port. No pin lies on the south, east or north edge or on the notch floor.
 
 The tables below are written by ``scripts/pin_table.py``, which reads the
 pins from a database, and are kept in ``doc/pin_table.inc``. They were
-read from the routed database (``6_final.odb``) of the clean-checkout
-build of commit 9925215, which has no run record yet. The pins are placed
+read from the routed database (``6_final.odb``) of the run
+"Clean-checkout sign-off: fifth build". The pins are placed
 by ``flow/ebsd_hough/pins.tcl`` before global placement and do not move
 after it, and the placed database (``3_place.odb``) of the same build
 gives the same tables. They are written again with::
@@ -107,26 +107,24 @@ Clocks
      - Run
    * - ``clk``
      - 8.5 ns (117.6 MHz)
-     - 3.789 ns
-     - 1.916 ns
-     - 0.568 / 0.397 ns
-     - "Clean-checkout sign-off: fifth build"
+     - 3.907 ns
+     - 1.849 ns
+     - 0.610 / 0.367 ns
+     - "Clean-checkout sign-off: sixth build"
    * - ``reg_clk``
      - 33.333 ns (30 MHz)
-     - 0.735 ns
-     - 0.338 ns
-     - 0.034 / 0.019 ns
-     - "Clean-checkout sign-off: fifth build"
+     - 0.759 ns
+     - 0.328 ns
+     - 0.037 / 0.017 ns
+     - "Clean-checkout sign-off: sixth build"
 
 Insertion delay is the latest clock arrival, counted from the clock pin of
 the block, at any register or SRAM clock pin of the hierarchy. Skew is the
 spread of those arrivals. Both come from flat timing (``make
 flat-timing``) on the extracted netlists of the top and the four
-partitions, with propagated clocks and the end-of-life derates. The
-``clk`` figures were measured again, unchanged, in the run "Clean-checkout
-sign-off: fourth build". The ``reg_clk`` figures are those of an earlier
-layout (commit a42778d), because the later run records give ``clk``
-alone. The specification's limits are 5.1 ns of insertion delay and
+partitions, with propagated clocks, the end-of-life derates and the
+capacitance of sign-off's RC corners (1.12 at slow, 0.88 at fast). The
+specification's limits are 5.1 ns of insertion delay and
 0.7 ns of skew.
 
 The ``clk`` trunk runs from the west edge along the corridor to the clock
@@ -140,10 +138,10 @@ The port budgets count from the mean clock arrival at the registers of the
 top, not from the clock pin (section Port timing). The chip's tree must
 therefore clock the registers that drive and receive the ports of the block
 at that mean arrival, treating each clock pin of the block as a sink with
-that internal delay. At the fast corner the mean arrival is 1.356 ns over
-the registers of the top and 1.507 ns over all registers of the block (Plan,
-section Thinnest margins, layout of the run "Clean-checkout sign-off: third
-build"). The two clocks need no relation between their trees, because the
+that internal delay. Over the port registers of the top the mean ``clk``
+arrival is 3.270 ns at slow, 2.114 ns at typical and 1.475 ns at fast, and
+the mean ``reg_clk`` arrival 0.681, 0.434 and 0.294 ns (sign-off's port
+skew check in the run "Release 1.0"). The two clocks need no relation between their trees, because the
 block synchronizes each crossing between them.
 
 Port timing
@@ -213,11 +211,11 @@ output more heavily. These values are those of the SDC
 ``signoff/ebsd_hough.toml`` and its limits file. In shift mode both clocks
 run at 40 ns, and the stream and register ports keep their delays in ns.
 
-The thinnest port path is the ``band_tready`` input into ``u_band_out``,
-with +0.237 ns of setup at slow. The post-route repair puts a delay cell
-on any ``clk`` output port of the top with less than 0.2 ns of hold, and
-flat hold over the whole block is then +0.078 ns at fast. Both figures are
-from the run "Clean-checkout sign-off: third build".
+The thinnest port path is the ``band_tready`` input into ``u_regs``, with
++0.345 ns of setup at slow (run "Release 1.0"). The post-route repair puts
+a delay cell on any ``clk`` output port of the top with less than 0.2 ns
+of hold, and flat hold over the whole block is then +0.056 ns at fast
+(run "Clean-checkout sign-off: sixth build").
 
 Resets and start-up
 -------------------
@@ -274,8 +272,7 @@ and results leave in the order of the patterns.
    * - recorded patterns, 51.2% of masked pixels voting
      - 39,564
      - bench run ``workload`` in the run "Bench: first run on the
-       complete RTL", and sign-off's goal in the run "Clean-checkout
-       sign-off: third build"
+       complete RTL", and sign-off's goal in the run "Release 1.0"
    * - every masked pixel voting
      - 57,363
      - bench run ``allvote`` (RTL of commit 96a3609)
@@ -338,10 +335,10 @@ to the pins of the block is not included and adds to these figures.
    * - partition
      - 1.10 mV, 0.092%
      - 1.29 mV, 0.107%
-     - "Clean-checkout sign-off: third build"
+     - "Release 1.0"
    * - top
-     - 1.28 mV, 0.106%
-     - 1.38 mV, 0.115%
+     - 1.29 mV, 0.107%
+     - 1.78 mV, 0.148%
      - as above
    * - both levels added
      - 0.198%
@@ -395,10 +392,11 @@ chain ends on the first stage of a synchronizer.
      - the ``reg_clk`` side of the register bridge
      - 73
 
-The lengths are those of the run "Top: first route to GDS". The chains
-are stitched on the placed flip-flops in each build. ``make
+The lengths are those of the run "Clean-checkout sign-off: sixth build",
+whose chain list with the scan pins is in ``runs/handoff-reports.rst``.
+The chains are stitched on the placed flip-flops in each build. ``make
 scan-shift-part scan-shift-top`` shifted through all 19 on the final
-netlists in the run "Clean-checkout sign-off: third build".
+netlists of that run.
 
 The test sequence is:
 
@@ -466,20 +464,15 @@ The following were not checked, or rest on an estimate:
   because sign-off's release leaves the extra rules out above 10,000
   cells, and takes the partitions and the line buffer as black boxes. The
   partition passes DRC with the extra rules in the run "Clean-checkout
-  sign-off: third build".
+  sign-off: sixth build".
 * Antennas across the partition edge (``antenna_hierarchy`` in
   ``signoff/pending``, a fault of the tool). Sign-off's antenna check reads
   a partition pin's gate and diffusion area from the abstract, but not the
   partition's wire below it, and credits a diode joined on any layer.
   ``make antenna-strict`` stands in for it on the merged GDS. In the run
-  "Clean-checkout sign-off: fifth build" it fails on one net over its
-  ratio of 220 (372.3 at Metal4, ``u_peak_return/far_data[5]``), a net
-  that the top's post-route repair routed again. No partition input is
-  over 220 in that run.
-* Top sign-off. In the run "Clean-checkout sign-off: fifth build", made
-  from one commit, the partition gave SIGNOFF PASS and the top failed its
-  antenna check on that same net (``ebsd_hough:antenna`` and
-  ``clean_signoff`` in ``signoff/pending``).
+  "Clean-checkout sign-off: sixth build" it passes: no net is over its
+  ratio of 220, and the worst is 212.6 at Metal4, with 3 nets from 200 to
+  220.
 * Top timing. Sign-off timing of the top reads the partition's abstract
   views, and its figures are estimates. Flat timing reads the partitions'
   netlists and parasitics.
@@ -487,4 +480,15 @@ The following were not checked, or rest on an estimate:
   routed after it is neither held by the route nor measured (run record
   "Clock trunk routing").
 * Supply. Only the static IR drop was solved (section Power), and current
-  density in the grid is not judged.
+  density in the grid is not judged. The drop is solved at the average
+  power of the workload, so a pass in which one unit alone is busy (the
+  filter pass of ``conv_engine``) is not solved on its own.
+* Flow's IR estimate. The final report of the partition's flow prints a
+  worst drop of 4.24% on ``VDD`` (50.8 mV at slow). That figure uses the
+  flow's default switching activity, which gives the partition 207 mW
+  against 48.5 mW at the workload and puts about 0.25 mW on each of a few
+  buffers in ``u_conv_engine`` (0.13 uW each at the workload). Its worst
+  node lies on a Metal1 rail midway between two TopMetal1 straps, 75.6 um
+  apart, at (776.9, 827.5) in the partition; sign-off's solve at the
+  workload gives that node 0.02 mV. The project's figures are sign-off's
+  (table above).

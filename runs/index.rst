@@ -256,6 +256,28 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 731,112 / 506,033
      - `clean-checkout-fifth`_
+   * - 22
+     - both
+     - de7e111
+     - make signoff from a clean clone, 316 min: SIGNOFF PASS at both levels; every own check passes
+     - +0.043 / +0.345
+     - 0
+     - +0.056 / +0.087
+     - 0
+     - 0
+     - 731,112 / 506,043
+     - `clean-checkout-sixth`_
+   * - 23
+     - both
+     - 6dd6767
+     - release runs on the sixth build's layout: SIGNOFF PASS at both levels; hand-off views
+     - +0.043 / +0.345
+     - 0
+     - +0.056 / +0.087
+     - 0
+     - 0
+     - 731,112 / 506,043
+     - `release-1.0`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -274,3 +296,5 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-third: clean-checkout-third.rst
 .. _clean-checkout-fourth: clean-checkout-fourth.rst
 .. _clean-checkout-fifth: clean-checkout-fifth.rst
+.. _clean-checkout-sixth: clean-checkout-sixth.rst
+.. _release-1.0: release-1.0.rst

@@ -1,7 +1,7 @@
 name,figure,value
 ebsd_hough,bench_pattern_cycles,39564
 ebsd_hough,bench_voting_share_pct,51.21
-ebsd_hough,cell_area_um2,506033
+ebsd_hough,cell_area_um2,506043
 ebsd_hough,core_area_um2,1.66023e+07
 ebsd_hough,die_area_um2,1.70161e+07
 ebsd_hough,excepted_endpoints,2370
@@ -9,11 +9,11 @@ ebsd_hough,exceptions,16
 ebsd_hough,hold_slack_ns,0.087152
 ebsd_hough,max_delays_ns,8.5
 ebsd_hough,period_ns,8.5
-ebsd_hough,power_mw,215.937
-ebsd_hough,setup_slack_ns,0.345095
+ebsd_hough,power_mw,215.938
+ebsd_hough,setup_slack_ns,0.345161
 ebsd_hough,synth_cells,21821
 ebsd_hough,timed_endpoints,18422
-ebsd_hough,wire_length_um,1.92591e+06
+ebsd_hough,wire_length_um,1.92593e+06
 hough_part,bench_pattern_cycles,39564
 hough_part,bench_voting_share_pct,51.21
 hough_part,cell_area_um2,731112
