@@ -311,6 +311,17 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 731,123 / 505,740
      - `clean-checkout-seventh`_
+   * - 27
+     - both
+     - 4c7ff9d
+     - make signoff from a clean clone (eighth build), release 1.0.1 candidate: partition sign-off fails, its extra DRC pass timed out at 180 min; top sign-off not run; release runs SIGNOFF PASS at both levels; every own check passes
+     - +0.049 / +0.190
+     - not read
+     - +0.055 / +0.069
+     - 0
+     - 0
+     - 731,123 / 509,547
+     - `clean-checkout-eighth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -333,3 +344,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _release-1.0: release-1.0.rst
 .. _clock-trunk-spacing: clock-trunk-spacing.rst
 .. _clean-checkout-seventh: clean-checkout-seventh.rst
+.. _clean-checkout-eighth: clean-checkout-eighth.rst

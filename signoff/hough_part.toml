@@ -1,6 +1,11 @@
 include = "signoff/hough_part.limits.toml"
 design = "designs/hough_part.json"
 
+# The kit's extra DRC rules run single-threaded for about three hours on
+# this partition: 10,459 s in the seventh clean-checkout build, and the
+# fourth pass alone ran past the 180-minute time-out in the eighth build.
+patience = 2
+
 [files]
 synth = "build/hough_part/results/ihp-sg13g2/hough_part/base/1_2_yosys.v"
 odb = "build/hough_part/results/ihp-sg13g2/hough_part/base/6_final.odb"
