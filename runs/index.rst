@@ -322,6 +322,17 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 731,123 / 509,547
      - `clean-checkout-eighth`_
+   * - 28
+     - both
+     - fe77f73, c88c108, 1b23395
+     - release 1.1 trial: with all 54 new gates the top's flat skew is 1.056 ns; with the top's FIFO gates withdrawn and the new outline, flat timing passes (skew 0.522 ns), partition 41,050 cells at 52.0%, one reset net over the slew limit after the post-route repair
+     - +0.033 / +0.033 (flat)
+     - 0
+     - +0.073 / +0.195 (flat)
+     - 0
+     - 0
+     - 674,311 / 499,553
+     - `release-1.1-trial`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -345,3 +356,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clock-trunk-spacing: clock-trunk-spacing.rst
 .. _clean-checkout-seventh: clean-checkout-seventh.rst
 .. _clean-checkout-eighth: clean-checkout-eighth.rst
+.. _release-1.1-trial: release-1.1-trial.rst
