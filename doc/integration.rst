@@ -82,7 +82,8 @@ port. No pin lies on the south, east or north edge or on the notch floor.
 The tables below are written by ``scripts/pin_table.py``, which reads the
 pins from a database, and are kept in ``doc/pin_table.inc``. They were
 read from the routed database (``6_final.odb``) of the run
-"Clean-checkout sign-off: fifth build". The pins are placed
+"Clean-checkout sign-off: fifth build", and the routed database of the
+ninth build (release 1.0.1) gives the same file byte for byte. The pins are placed
 by ``flow/ebsd_hough/pins.tcl`` before global placement and do not move
 after it, and the placed database (``3_place.odb``) of the same build
 gives the same tables. They are written again with::

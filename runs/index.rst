@@ -333,6 +333,17 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 674,311 / 499,553
      - `release-1.1-trial`_
+   * - 29
+     - both
+     - 6549f3b
+     - make signoff from a clean clone (ninth build), release 1.0.1: SIGNOFF PASS at both levels (partition 28 with the kit's extra DRC rules, top 29) in 329 min, every own check passes; release runs SIGNOFF PASS 30 / 31; routed DEF and netlists the same as the eighth build's
+     - +0.049 / +0.190
+     - not read
+     - +0.055 / +0.069
+     - 0
+     - 0
+     - 731,123 / 509,547
+     - `clean-checkout-ninth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -357,3 +368,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-seventh: clean-checkout-seventh.rst
 .. _clean-checkout-eighth: clean-checkout-eighth.rst
 .. _release-1.1-trial: release-1.1-trial.rst
+.. _clean-checkout-ninth: clean-checkout-ninth.rst

@@ -1,31 +1,31 @@
 name,figure,value
 ebsd_hough,bench_pattern_cycles,39564
 ebsd_hough,bench_voting_share_pct,51.21
-ebsd_hough,cell_area_um2,506043
+ebsd_hough,cell_area_um2,509547
 ebsd_hough,core_area_um2,1.66023e+07
 ebsd_hough,die_area_um2,1.70161e+07
 ebsd_hough,excepted_endpoints,2370
 ebsd_hough,exceptions,16
-ebsd_hough,hold_slack_ns,0.087152
+ebsd_hough,hold_slack_ns,0.069398
 ebsd_hough,max_delays_ns,8.5
 ebsd_hough,period_ns,8.5
-ebsd_hough,power_mw,215.938
-ebsd_hough,setup_slack_ns,0.345161
+ebsd_hough,power_mw,215.699
+ebsd_hough,setup_slack_ns,0.190409
 ebsd_hough,synth_cells,21821
 ebsd_hough,timed_endpoints,18422
-ebsd_hough,wire_length_um,1.92593e+06
+ebsd_hough,wire_length_um,1.92995e+06
 hough_part,bench_pattern_cycles,39564
 hough_part,bench_voting_share_pct,51.21
-hough_part,cell_area_um2,731112
+hough_part,cell_area_um2,731123
 hough_part,core_area_um2,2.51713e+06
 hough_part,die_area_um2,2.56e+06
 hough_part,excepted_endpoints,498
 hough_part,exceptions,8
-hough_part,hold_slack_ns,0.055635
+hough_part,hold_slack_ns,0.055489
 hough_part,max_delays_ns,8.5
 hough_part,period_ns,8.5
-hough_part,power_mw,48.5455
-hough_part,setup_slack_ns,0.043202
+hough_part,power_mw,48.5324
+hough_part,setup_slack_ns,0.04916
 hough_part,synth_cells,39824
 hough_part,timed_endpoints,18857
-hough_part,wire_length_um,1.65941e+06
+hough_part,wire_length_um,1.65973e+06

@@ -9,7 +9,8 @@ at 117.6 MHz (8.5 ns) to end-of-life timing, with 17 SRAM macros.
 
 ![the block ebsd_hough, routed](runs/ebsd_hough_block.png)
 
-The routed block of the release 1.0.1 candidate (commit 4c7ff9d, run record "Clean-checkout sign-off: eighth build"): the
+The routed block of release 1.0.1 (the eighth clean-checkout build, of 4c7ff9d, whose routed DEF and netlists at both
+levels the ninth build of the release commit 6549f3b repeats byte for byte): the
 four partitions in red, the line buffer's SRAM in green, the top's own cells in purple and the clock trunks in cyan.
 `runs/hough_part_cells.png` shows the partition of the same build with its cells (the
 four accumulator banks in green in the west column, logic to the east), and `runs/ebsd_hough_corridor.png`
@@ -17,16 +18,15 @@ the top's arm and corridor at a scale that shows its cells and the clock trunk.
 
 ## Status
 
-Release 1.0 (commit 6dd6767) is the signed-off release. Release 1.0.1 is not made yet. Its candidate, commit 4c7ff9d, holds
-the clock trunks' double spacing and passes the release runs at both levels (`signoff run --release`, **SIGNOFF PASS** for
-`hough_part` with 30 checks and for `ebsd_hough` with 31, the locked limits compared) and every own check, on the layout of
-the eighth clean-checkout build. That build, `make -j 3 signoff NUM_CORES=6` from a fresh clone of 4c7ff9d (run record
-"Clean-checkout sign-off: eighth build", 283 minutes), did not pass: the partition's sign-off run stopped one pass of the
-kit's extra DRC rules at its 180-minute time-out, so its drc check failed (27 other checks passed) and the top's run did
-not start. The same GDS content passed those rules in the seventh build, that pass taking 166 minutes. The partition's configuration now
-doubles the time-outs, and release 1.0.1 is made from the next clean-checkout build.
+Release 1.0.1 (commit 6549f3b) is the signed-off release. `make -j 3 signoff NUM_CORES=6` from a fresh clone of it with an
+empty `build/` and no step by hand (run record "Clean-checkout sign-off: ninth build", 329 minutes) gave **SIGNOFF PASS**
+at both levels (`hough_part` 28 checks, with the kit's extra DRC rules; `ebsd_hough` 29), and every own check passed:
+flat timing, insertion delay and skew, clock trunk layers, width and double spacing, the strict antenna deck, scan shift
+through all 19 chains, the four-state reset simulation, utilization, hold share and channels. The release runs (`signoff run
+--release`, the locked limits compared) gave **SIGNOFF PASS** for `hough_part` (30 checks) and `ebsd_hough` (31) on that
+build's layout, and `make handoff` wrote the views from it. Release 1.0 (commit 6dd6767) stays buildable.
 
-Two rows stand in `signoff/pending`: the partition's DRC time-out above (`drc_time_out`), and `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
+One row stands in `signoff/pending`: `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
 partition's wire behind a partition pin, so `make antenna-strict` stands in for it. It runs a stricter copy of the kit's
 antenna deck, made at run time, on the merged top GDS, which credits a diode or driver to a gate only from the layer that
 joins them; a net fails above a cumulative metal ratio of 220 (the deck's 200 plus 10%), at a cumulative via ratio of 20,
@@ -34,41 +34,41 @@ or on any other antenna rule. On this layout it passes (worst 210.8 at Metal2).
 
 ## Targets
 
-Each figure is of the layout of the eighth clean-checkout build (commit 4c7ff9d, the release 1.0.1 candidate, run record "Clean-checkout
-sign-off: eighth build"). Sign-off figures are from the release runs of 4c7ff9d on that build, the own checks from its `make
+Each figure is of the layout of the ninth clean-checkout build (commit 6549f3b, release 1.0.1, run record "Clean-checkout
+sign-off: ninth build"). Sign-off figures are from the release runs of 6549f3b on that build, the own checks from its `make
 signoff`, unless a row names another run. Figures of the top that rest on the partition's timing views are estimates; flat
 timing reads the partitions' own netlists and parasitics.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup / hold, sign-off | >= 0 | +0.049 ns (SRAM read into `g_bank[1]`) / +0.055 ns (into an SRAM) | `signoff run --release`, 4c7ff9d |
-| Top setup / hold, sign-off | >= 0 | +0.190 ns (`band_tready` port to `u_band_out`) / +0.069 ns (`scan_in[16]` port to `u_pixel_fifo`) (on the partition's views) | `signoff run --release`, 4c7ff9d |
-| Flat setup / hold across the hierarchy, at sign-off's RC corners | >= 0 | slow +0.049 / +0.250 ns, fast +3.135 / +0.055 ns | `make flat-timing` in `make signoff`, 4c7ff9d |
+| Partition setup / hold, sign-off | >= 0 | +0.049 ns (SRAM read into `g_bank[1]`) / +0.055 ns (into an SRAM) | `signoff run --release`, 6549f3b |
+| Top setup / hold, sign-off | >= 0 | +0.190 ns (`band_tready` port to `u_band_out`) / +0.069 ns (`scan_in[16]` port to `u_pixel_fifo`) (on the partition's views) | `signoff run --release`, 6549f3b |
+| Flat setup / hold across the hierarchy, at sign-off's RC corners | >= 0 | slow +0.049 / +0.250 ns, fast +3.135 / +0.055 ns | `make flat-timing` in `make signoff`, 6549f3b |
 | Clock insertion delay, flat | <= 5.1 ns | `clk` 3.807 ns slow, 1.811 ns fast; `reg_clk` 0.705 / 0.308 ns | as above |
 | Clock skew, flat, every register and SRAM clock pin | <= 0.7 ns | `clk` 0.560 ns slow, 0.346 ns fast; `reg_clk` 0.031 / 0.016 ns | as above |
-| Clock trunk below Metal4 beyond pin access | 0 | 0 um at both levels (317 and 329 trunk nets, all with the trunk rule) | `make clock-trunk`, 4c7ff9d |
-| Clock trunk double spacing on Metal4 and Metal5 beyond pin access | >= 0.42 um (the trunk rule's) | 0 segments under the rule at both levels; closest partition 0.440 um (Metal4) and 0.420 um (Metal5), top 0.440 and 0.420 um | `make clock-trunk` (`scripts/clock_trunk_spacing.py`), 4c7ff9d |
-| Clock slew at typical | <= 150 ps | partition 64.2 ps; top 42.0 ps | sign-off clocks, 4c7ff9d |
-| Max transition, data | 1.2 ns (Liberty's where lower) | met at both levels; closest: partition 1.162 ns | sign-off electrical, 4c7ff9d |
+| Clock trunk below Metal4 beyond pin access | 0 | 0 um at both levels (317 and 329 trunk nets, all with the trunk rule) | `make clock-trunk`, 6549f3b |
+| Clock trunk double spacing on Metal4 and Metal5 beyond pin access | >= 0.42 um (the trunk rule's) | 0 segments under the rule at both levels; closest partition 0.440 um (Metal4) and 0.420 um (Metal5), top 0.440 and 0.420 um | `make clock-trunk` (`scripts/clock_trunk_spacing.py`), 6549f3b |
+| Clock slew at typical | <= 150 ps | partition 64.2 ps; top 42.0 ps | sign-off clocks, 6549f3b |
+| Max transition, data | 1.2 ns (Liberty's where lower) | met at both levels; closest: partition 1.162 ns | sign-off electrical, 6549f3b |
 | Max capacitance | Liberty's | met at both levels; worst partition 55.31 fF (limit 64 fF) | as above |
-| Partition utilization, routed | 52% | 53.0% | `make utilization`, 4c7ff9d |
-| Hold-buffer share of cell area | <= 10% | partition 3.09%, top 2.48% | `make hold-share hold-share-top`, 4c7ff9d |
-| Channels between partitions | <= 40 um | 39.68 um | `make partition-channels`, 4c7ff9d |
-| Routing overflow / DRC violations | 0 | 0 / 0 at both levels in the release runs; the kit's extra rules on the partition timed out in the build's own sign-off run, and passed on the same GDS content in the seventh build | flow; sign-off drc, 4c7ff9d and 3805a6d |
-| Antennas across the partition edge (strict deck, own check) | ratio <= 220 | PASS: worst 210.8 at Metal2, 0 nets over 220 | `make antenna-strict`, 4c7ff9d |
-| Power, workload activity | reported | partition 48.5 mW, top 215.7 mW (with its four partitions) | sign-off power, 4c7ff9d |
-| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.092%, VSS 0.105%; top VDD 0.105%, VSS 0.131%; both levels VDD 0.197%, VSS 0.236% | `make ir-drop` on the release runs, 4c7ff9d |
-| Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top`, 4c7ff9d |
-| Four-state reset simulation | pass | pass | `make reset-xsim reset-xsim-rtl`, 4c7ff9d |
-| Sustained throughput, recorded-pattern workload | <= 60,000 cycles per pattern | 39,564 (51.2% of masked pixels vote) | bench run `workload`; sign-off goal, 4c7ff9d |
+| Partition utilization, routed | 52% | 53.0% | `make utilization`, 6549f3b |
+| Hold-buffer share of cell area | <= 10% | partition 3.09%, top 2.48% | `make hold-share hold-share-top`, 6549f3b |
+| Channels between partitions | <= 40 um | 39.68 um | `make partition-channels`, 6549f3b |
+| Routing overflow / DRC violations | 0 | 0 / 0 at both levels; the partition also with the kit's extra rules | flow; sign-off drc, 6549f3b (`make signoff` and release runs) |
+| Antennas across the partition edge (strict deck, own check) | ratio <= 220 | PASS: worst 210.8 at Metal2, 0 nets over 220 | `make antenna-strict`, 6549f3b |
+| Power, workload activity | reported | partition 48.5 mW, top 215.7 mW (with its four partitions) | sign-off power, 6549f3b |
+| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.092%, VSS 0.105%; top VDD 0.105%, VSS 0.131%; both levels VDD 0.197%, VSS 0.236% | `make ir-drop` on the release runs, 6549f3b |
+| Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top`, 6549f3b |
+| Four-state reset simulation | pass | pass | `make reset-xsim reset-xsim-rtl`, 6549f3b |
+| Sustained throughput, recorded-pattern workload | <= 60,000 cycles per pattern | 39,564 (51.2% of masked pixels vote) | bench run `workload`; sign-off goal, 6549f3b |
 | All pixels voting / strided worst case | reported | 57,363 / 19,924 cycles | bench runs `allvote`, `strided` |
 | LANES 2 and 3 against the model | pass | pass: 107,507 and about 74,000 cycles | `make lanes` |
 | Partition cells; the specification's estimate 17,000 | planned size 34,000 (locked limit); sign-off's bar 1.5 times that (51,000) at synthesis | 49,641 placed; 39,824 at synthesis | `make unit-cells` and sign-off size |
 | Top's own cells; the specification's estimate 9,000 | planned size 18,000 (locked limit); sign-off's bar 1.5 times that (27,000) at synthesis | 29,978 placed; 21,821 at synthesis, of which the size check counts 19,974 | as above |
-| Block cells; the specification's estimate about 77,000 placed | reported | 228,542 placed (29,978 + 4 x 49,641), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit | `make unit-cells` on the eighth build |
-| Die area (goal) | partition 2.56 mm2, top 17.016 mm2 | met at both levels | sign-off goals, 4c7ff9d |
-| RTL coverage, lines and branches | 90% | partition 99.8% and 99.0%; top 99.9% and 99.4% | sign-off coverage, 4c7ff9d |
-| Mutants, the design's own bench | 85% all, 70% control | partition 96.7% and 85%; top 86.7% (26 of 30) and 90% | `signoff run --release`, 4c7ff9d |
+| Block cells; the specification's estimate about 77,000 placed | reported | 228,542 placed (29,978 + 4 x 49,641), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit | `make unit-cells` on the ninth build |
+| Die area (goal) | partition 2.56 mm2, top 17.016 mm2 | met at both levels | sign-off goals, 6549f3b |
+| RTL coverage, lines and branches | 90% | partition 99.8% and 99.0%; top 99.9% and 99.4% | sign-off coverage, 6549f3b |
+| Mutants, the design's own bench | 85% all, 70% control | partition 96.7% and 85%; top 86.7% (26 of 30) and 90% | `signoff run --release`, 6549f3b |
 
 ## Release 1.0
 
@@ -99,12 +99,14 @@ Open, with the best figure and its cause:
 * Static IR drop is solved at the workload's average power only; the flow's own vectorless estimate gives 4.24% at one
   partition node (Integration notes, section Open items and estimates).
 
-## Release 1.0.1 (not yet made)
+## Release 1.0.1
 
-Release 1.0.1 holds the clock trunks' double spacing in the route and measures it. Its candidate 4c7ff9d passes the
-release runs at both levels on the eighth clean-checkout build, and `make handoff` wrote the views from that build; its
-`make signoff` failed on the partition's DRC time-out (section Status, run record "Clean-checkout sign-off: eighth
-build"). Release 1.0 (commit 6dd6767) stays the signed-off, buildable release: `make signoff` from a clean checkout of it
+Release 1.0.1 is commit 6549f3b. It holds the clock trunks' double spacing in the route and measures it. `make signoff` from
+a clean checkout of it gave SIGNOFF PASS at both levels in 329 minutes, the release runs and `make handoff` were made on
+that build's layout (section Status, run record "Clean-checkout sign-off: ninth build"), and `make signoff` and `make
+handoff` from a clean checkout of 6549f3b rebuild all of it. The eighth build, of 4c7ff9d, which has the same flow and RTL,
+gave the same routed DEF and netlists at both levels; its partition's sign-off run had stopped a pass of the kit's extra DRC
+rules at the 180-minute time-out. Release 1.0 (commit 6dd6767) stays buildable: `make signoff` from a clean checkout of it
 rebuilds its layout.
 
 Changes since 1.0:
@@ -119,14 +121,15 @@ Changes since 1.0:
   sign-off setup by 0.089 ns and flat skew at 0.941 ns (run record "Clean-checkout sign-off: seventh build").
 * The hand-off reports list the spacing per level and layer, and the pictures above come from the eighth build.
 * The size rows give the locked limits as planned sizes, next to the specification's estimates.
-* After the eighth build, the partition's sign-off configuration sets `patience = 2`, which doubles every tool's time-out
-  for the extra DRC rules' three-hour passes.
+* The partition's sign-off configuration sets `patience = 2`, which doubles every tool's time-out for the extra DRC rules'
+  three-hour passes (the eighth build's partition run had stopped one at 180 minutes).
+* `doc/pin_table.inc` is confirmed on the ninth build: `scripts/pin_table.py` writes the same file from its routed top.
 
-| Figure | Release 1.0 (sixth build, de7e111) | 1.0.1 candidate (eighth build, 4c7ff9d) |
+| Figure | Release 1.0 (sixth build, de7e111) | Release 1.0.1 (ninth build, 6549f3b) |
 |---|---|---|
 | Trunk segments under 0.42 um, partition Metal4 / Metal5 | 1 (0.216 um) / 1 (0.233 um) | 0 (closest 0.440) / 0 (closest 0.420, trunk to trunk) |
 | Trunk segments under 0.42 um, top Metal4 / Metal5 | 0 (0.447) / 0 (0.440) | 0 (0.440) / 0 (0.420, trunk to trunk) |
-| DRC, partition with the kit's extra rules / top | 0 / 0 | not judged (time-out; the seventh build's same GDS content: 0) / 0 |
+| DRC, partition with the kit's extra rules / top | 0 / 0 | 0 / 0 |
 | Partition setup func / shift, hold | +0.043 / +4.727, +0.056 ns | +0.049 / +4.709, +0.055 ns |
 | Top setup func / shift, hold | +0.345 / +2.544, +0.087 ns | +0.190 / +2.744, +0.069 ns |
 | Flat slow setup, hold, insertion, skew | +0.050, +0.248, 3.907, 0.610 ns | +0.049, +0.250, 3.807, 0.560 ns |
@@ -134,19 +137,17 @@ Changes since 1.0:
 | Strict antenna deck | PASS, worst 212.6 (Metal4) | PASS, worst 210.8 (Metal2), 0 nets over 220 |
 | IR drop, worst node, partition / top | VDD 0.092%, VSS 0.107% / VDD 0.107%, VSS 0.148% | VDD 0.092%, VSS 0.105% / VDD 0.105%, VSS 0.131% |
 | `signoff run --release`, partition / top | SIGNOFF PASS, 30 / 31 | SIGNOFF PASS, 30 / 31 |
-| `make signoff` from a clean checkout | SIGNOFF PASS 28 / 29, 316 min | partition SIGNOFF FAIL (drc time-out, 27 passed), top not run, 283 min |
+| `make signoff` from a clean checkout | SIGNOFF PASS 28 / 29, 316 min | SIGNOFF PASS 28 / 29, 329 min |
 
 Open, with the best figure and its cause:
 
-* `make signoff` of the candidate: the partition's drc check timed out (see Status).
 * `antenna_hierarchy`: sign-off cannot judge antennas across the partition edge. The strict deck stands in and passes
   (210.8 against 220).
 * The kit's SRAMs have no fast view at -40 C, so hold through an SRAM is checked with the SRAM at -55 C (thinnest: +0.055 ns
   into an accumulator SRAM).
-* The top's DRC at a release leaves out the kit's extra rules (over 10,000 cells); the partition passed them in the seventh
-  build.
+* The top's DRC at a release leaves out the kit's extra rules (over 10,000 cells); the partition passes them in
+  `make signoff` (ninth build).
 * Static IR drop is solved at the workload's average power only (Integration notes, section Open items and estimates).
-* `doc/pin_table.inc` was generated from the fifth build and has not been regenerated since.
 
 ## Building and checking
 
@@ -162,8 +163,8 @@ synthesizes the top, and runs `signoff run --early` on both levels. It ends with
 `make signoff` rebuilds both levels to GDS, runs the whole `signoff run` on the partition and then on the top, and runs the
 project's own checks on the final databases: flat timing (`make flat-timing`), scan shift (`make scan-shift-part
 scan-shift-top`), clock trunk (`make clock-trunk`), the strict antenna deck (`make antenna-strict`), utilization, hold share,
-channels and the four-state reset simulation (`make checks`). It runs outside CI; from a clean checkout it took 316 minutes
-at `-j 3` with `NUM_CORES=6` (sixth build), most of it in the partition's DRC deck. Each own check has a `*-fails` target that shows it
+channels and the four-state reset simulation (`make checks`). It runs outside CI; from a clean checkout it took 329 minutes
+at `-j 3` with `NUM_CORES=6` (ninth build), most of it in the partition's DRC deck. Each own check has a `*-fails` target that shows it
 failing on a bad input. Stages rerun only when the content of what they read changes, and `build/` may be a link to a cache
 folder.
 
