@@ -1,6 +1,8 @@
 module conv_engine (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               start,
   input  logic               space_ok,
   input  logic signed [7:0]  kernel [9],
@@ -157,9 +159,17 @@ module conv_engine (
   assign bank_minus2 = row_2[1:0] - 2'd2;
   assign bank_plus1 = row_2[1:0] + 2'd1;
 
-  always_ff @(posedge clk) begin
-    if (valid_2 && !phase_2)
-      saved_word <= row_2 >= 7'd2 ? read_data[bank_minus2] : 32'd0;
+  logic saved_clk;
+
+  clock_gate u_saved_gate (
+    .clk         (free_clk),
+    .enable      (valid_2 && !phase_2),
+    .test_enable (test_enable),
+    .gated_clk   (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
+    saved_word <= row_2 >= 7'd2 ? read_data[bank_minus2] : 32'd0;
   end
 
   // bins outside -38..37 read as zero
@@ -192,7 +202,18 @@ module conv_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the row and the odd sums keep the even column's condition, because the gate opens
+  // again for the odd column and they must hold through that load
+  logic taps_clk;
+
+  clock_gate u_taps_gate (
+    .clk         (free_clk),
+    .enable      ((valid_2 && phase_2) || odd_pending),
+    .test_enable (test_enable),
+    .gated_clk   (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     if (valid_2 && phase_2) begin
       taps_column <= {pair_2, 1'b0};
       taps_row <= row_2;
@@ -202,7 +223,7 @@ module conv_engine (
       odd_centre <= word_centre[31:16];
       odd_near <= {1'b0, word_minus1[31:16]} + {1'b0, word_plus1[31:16]};
       odd_far <= {1'b0, word_minus2[31:16]} + {1'b0, word_plus2[31:16]};
-    end else if (odd_pending) begin
+    end else begin
       taps_column <= taps_column | 6'd1;
       taps_centre <= odd_centre;
       taps_near <= odd_near;
@@ -238,14 +259,21 @@ module conv_engine (
       product_valid <= taps_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (taps_valid) begin
-      product_column <= taps_column;
-      product_row <= taps_row;
-      for (int i = 0; i < 3; i++) begin
-        product_low[i] <= low_sum[i];
-        product_high[i] <= high_sum[i];
-      end
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (free_clk),
+    .enable      (taps_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_column <= taps_column;
+    product_row <= taps_row;
+    for (int i = 0; i < 3; i++) begin
+      product_low[i] <= low_sum[i];
+      product_high[i] <= high_sum[i];
     end
   end
 
@@ -265,22 +293,29 @@ module conv_engine (
       column_fresh <= product_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int i = 0; i < 3; i++)
-        column_sum[i] <= (28'(product_high[i]) <<< 9) + 28'(product_low[i]);
-      column_index <= product_column;
-      column_row <= product_row;
-      centre_delay[0] <= column_sum[0];
-      centre_delay[1] <= centre_delay[0];
-      near_delay[0] <= column_sum[1];
-      near_delay[1] <= near_delay[0];
-      near_delay[2] <= near_delay[1];
-      far_delay[0] <= column_sum[2];
-      far_delay[1] <= far_delay[0];
-      far_delay[2] <= far_delay[1];
-      far_delay[3] <= far_delay[2];
-    end
+  logic column_clk;
+
+  clock_gate u_column_gate (
+    .clk         (free_clk),
+    .enable      (product_valid),
+    .test_enable (test_enable),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    for (int i = 0; i < 3; i++)
+      column_sum[i] <= (28'(product_high[i]) <<< 9) + 28'(product_low[i]);
+    column_index <= product_column;
+    column_row <= product_row;
+    centre_delay[0] <= column_sum[0];
+    centre_delay[1] <= centre_delay[0];
+    near_delay[0] <= column_sum[1];
+    near_delay[1] <= near_delay[0];
+    near_delay[2] <= near_delay[1];
+    far_delay[0] <= column_sum[2];
+    far_delay[1] <= far_delay[0];
+    far_delay[2] <= far_delay[1];
+    far_delay[3] <= far_delay[2];
   end
 
   // F(c) once column c+2 is in
@@ -291,13 +326,20 @@ module conv_engine (
       filtered_valid <= column_fresh && column_index >= 6'd4 && column_index <= 6'd50;
   end
 
-  always_ff @(posedge clk) begin
-    if (column_fresh) begin
-      filtered_value <= 30'(centre_delay[1]) + 30'(near_delay[0]) + 30'(near_delay[2])
-                      + 30'(column_sum[2]) + 30'(far_delay[3]);
-      filtered_column <= column_index - 6'd2;
-      filtered_row <= column_row;
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (free_clk),
+    .enable      (column_fresh),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    filtered_value <= 30'(centre_delay[1]) + 30'(near_delay[0]) + 30'(near_delay[2])
+                    + 30'(column_sum[2]) + 30'(far_delay[3]);
+    filtered_column <= column_index - 6'd2;
+    filtered_row <= column_row;
   end
 
   assign busy = active | issue_valid | valid_1 | valid_2 | odd_pending | taps_valid

@@ -18,6 +18,7 @@ module grp_fifo (
   output logic [70:0] head_data,
   input  logic        head_pop,
 
+  input  logic        test_enable,
   input  logic        check_enable
 );
 
@@ -49,24 +50,33 @@ module grp_fifo (
   end
 
   // beat storage
-  logic [70:0] entry_data [DEPTH];
-  logic        entry_config [DEPTH];
-  logic        entry_last [DEPTH];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  occupancy;
-  logic        push;
+  logic [DEPTH-1:0][70:0] entry_data;
+  logic [DEPTH-1:0]       entry_config;
+  logic [DEPTH-1:0]       entry_last;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             occupancy;
+  logic                   push;
 
   assign push = grp_valid_q | cfg_valid_q;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_config[write_pointer] <= cfg_valid_q;
-      entry_last[write_pointer] <= grp_last_q & ~cfg_valid_q;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_config[k] <= cfg_valid_q;
+      entry_last[k] <= grp_last_q & ~cfg_valid_q;
       if (cfg_valid_q)
-        entry_data[write_pointer] <= {43'd0, cfg_addr_q, cfg_data_q};
+        entry_data[k] <= {43'd0, cfg_addr_q, cfg_data_q};
       else
-        entry_data[write_pointer] <= grp_data_q;
+        entry_data[k] <= grp_data_q;
     end
   end
 

@@ -83,6 +83,7 @@ module hough_part #(
     .head_last    (head_last),
     .head_data    (head_data),
     .head_pop     (head_pop),
+    .test_enable  (test_enable),
     .check_enable (check_enable)
   );
 
@@ -280,7 +281,9 @@ module hough_part #(
 
   conv_engine u_conv_engine (
     .clk             (sweep_clk),
+    .free_clk        (clk),
     .rst_n           (part_rst_n),
+    .test_enable     (test_enable),
     .start           (sweep_start),
     .space_ok        (space_ok),
     .kernel          (kernel),
@@ -317,7 +320,9 @@ module hough_part #(
 
   nms u_nms (
     .clk             (sweep_clk),
+    .free_clk        (clk),
     .rst_n           (part_rst_n),
+    .test_enable     (test_enable),
     .part_id         (part_id_q),
     .peak_floor      (peak_floor),
     .filtered_valid  (filtered_valid),
@@ -342,6 +347,7 @@ module hough_part #(
     .pk_data      (pk_data),
     .pk_done      (pk_done),
     .pk_credit    (pk_credit),
+    .test_enable  (test_enable),
     .check_enable (check_enable)
   );
 

@@ -1,6 +1,8 @@
 module nms (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [1:0]         part_id,
   input  logic [23:0]        peak_floor,
 
@@ -64,21 +66,29 @@ module nms (
   assign beats_previous = cell_value > line_value[ROW_LENGTH - 1];
   assign cell_alive = cell_above && beats_left && beats_above && beats_above_right && beats_previous;
 
-  always_ff @(posedge clk) begin
-    if (cell_valid) begin
-      left_value <= line_value[0];
-      left_alive <= line_alive[0] && !beats_above;
-      line_value[0] <= line_value[1];
-      line_alive[0] <= line_alive[1] && !beats_above_right;
-      for (int i = 1; i < ROW_LENGTH - 2; i++) begin
-        line_value[i] <= line_value[i + 1];
-        line_alive[i] <= line_alive[i + 1];
-      end
-      line_value[ROW_LENGTH - 2] <= line_value[ROW_LENGTH - 1];
-      line_alive[ROW_LENGTH - 2] <= line_alive[ROW_LENGTH - 1] && !beats_previous;
-      line_value[ROW_LENGTH - 1] <= cell_value;
-      line_alive[ROW_LENGTH - 1] <= cell_alive;
+  // row store, shifted once per cell
+  logic store_clk;
+
+  clock_gate u_store_gate (
+    .clk         (free_clk),
+    .enable      (cell_valid),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    left_value <= line_value[0];
+    left_alive <= line_alive[0] && !beats_above;
+    line_value[0] <= line_value[1];
+    line_alive[0] <= line_alive[1] && !beats_above_right;
+    for (int i = 1; i < ROW_LENGTH - 2; i++) begin
+      line_value[i] <= line_value[i + 1];
+      line_alive[i] <= line_alive[i + 1];
     end
+    line_value[ROW_LENGTH - 2] <= line_value[ROW_LENGTH - 1];
+    line_alive[ROW_LENGTH - 2] <= line_alive[ROW_LENGTH - 1] && !beats_previous;
+    line_value[ROW_LENGTH - 1] <= cell_value;
+    line_alive[ROW_LENGTH - 1] <= cell_alive;
   end
 
   // (c-1, b-1) has seen its last neighbour

@@ -13,6 +13,7 @@ module peak_out (
   output logic        pk_done,
   input  logic        pk_credit,
 
+  input  logic        test_enable,
   input  logic        check_enable
 );
 
@@ -31,23 +32,33 @@ module peak_out (
   end
 
   // peak storage, the top bit marks the done beat
-  logic [43:0] entry [DEPTH];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
-  logic [2:0]  occupancy;
-  logic [3:0]  credits;
-  logic        done_pending;
-  logic        push_done;
-  logic        push;
-  logic        pop;
+  logic [DEPTH-1:0][43:0] entry;
+  logic [1:0]             write_pointer;
+  logic [1:0]             read_pointer;
+  logic [2:0]             occupancy;
+  logic [3:0]             credits;
+  logic                   done_pending;
+  logic                   push_done;
+  logic                   push;
+  logic                   pop;
 
   assign push_done = done_pending && !peak_valid && occupancy != 3'(DEPTH);
   assign push = peak_valid || push_done;
   assign pop = occupancy != 3'd0 && credits != 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (push)
-      entry[write_pointer] <= peak_valid ? {1'b0, peak_data} : {1'b1, 43'd0};
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == 2'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= peak_valid ? {1'b0, peak_data} : {1'b1, 43'd0};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
