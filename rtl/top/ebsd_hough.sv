@@ -28,6 +28,15 @@ module ebsd_hough (
   localparam logic [3:0] LANES = 4'd4;
   localparam int PIXEL_SLOTS = 8;
 
+  // FIFO entries behind their own clock gates, or on hold multiplexers
+  localparam bit GATED_PIXEL_ENTRIES = 1'b1;
+  localparam bit GATED_PEAK_ENTRIES = 1'b1;
+
+  // clock gates are open in scan
+  logic gate_test_enable;
+
+  assign gate_test_enable = scan_en || test_mode;
+
   // resets
   logic core_rst_n;
   logic host_rst_n;
@@ -210,16 +219,19 @@ module ebsd_hough (
   logic [23:0] entry_head;
 
   stream_fifo #(
-    .WIDTH (24),
-    .DEPTH (PIXEL_SLOTS)
+    .WIDTH         (24),
+    .DEPTH         (PIXEL_SLOTS),
+    .GATED_ENTRIES (GATED_PIXEL_ENTRIES)
   ) u_pixel_fifo (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .push      (entry_push),
-    .push_data (entry_data),
-    .pop       (slot_pop),
-    .head_data (entry_head),
-    .not_empty (entry_valid)
+    .clk         (clk),
+    .free_clk    (clk),
+    .test_enable (gate_test_enable),
+    .rst_n       (core_rst_n),
+    .push        (entry_push),
+    .push_data   (entry_data),
+    .pop         (slot_pop),
+    .head_data   (entry_head),
+    .not_empty   (entry_valid)
   );
 
   logic        item_valid;
@@ -391,12 +403,16 @@ module ebsd_hough (
   clock_gate u_sorter_gate (
     .clk         (clk),
     .enable      (sorter_clock_enable),
-    .test_enable (scan_en || test_mode),
+    .test_enable (gate_test_enable),
     .gated_clk   (sorter_clk)
   );
 
-  sorter u_sorter (
+  sorter #(
+    .GATED_ENTRIES (GATED_PEAK_ENTRIES)
+  ) u_sorter (
     .clk          (sorter_clk),
+    .free_clk     (clk),
+    .test_enable  (gate_test_enable),
     .rst_n        (core_rst_n),
     .pk_valid     (pk_valid),
     .pk_data      (pk_data),

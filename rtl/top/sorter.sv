@@ -1,5 +1,9 @@
-module sorter (
+module sorter #(
+  parameter bit GATED_ENTRIES = 1'b1
+) (
   input  logic             clk,
+  input  logic             free_clk,
+  input  logic             test_enable,
   input  logic             rst_n,
   input  logic [3:0]       pk_valid,
   input  logic [3:0][42:0] pk_data,
@@ -21,16 +25,19 @@ module sorter (
 
   for (genvar p = 0; p < 4; p++) begin : g_stream
     stream_fifo #(
-      .WIDTH (44),
-      .DEPTH (8)
+      .WIDTH         (44),
+      .DEPTH         (8),
+      .GATED_ENTRIES (GATED_ENTRIES)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (pk_valid[p] || pk_done[p]),
-      .push_data ({pk_done[p], pk_data[p]}),
-      .pop       (fifo_pop[p]),
-      .head_data (fifo_head[p]),
-      .not_empty (fifo_not_empty[p])
+      .clk         (clk),
+      .free_clk    (free_clk),
+      .test_enable (test_enable),
+      .rst_n       (rst_n),
+      .push        (pk_valid[p] || pk_done[p]),
+      .push_data   ({pk_done[p], pk_data[p]}),
+      .pop         (fifo_pop[p]),
+      .head_data   (fifo_head[p]),
+      .not_empty   (fifo_not_empty[p])
     );
   end
 

@@ -1,8 +1,11 @@
 module stream_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit GATED_ENTRIES = 1'b1
 ) (
   input  logic             clk,
+  input  logic             free_clk,
+  input  logic             test_enable,
   input  logic             rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -13,7 +16,6 @@ module stream_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]        storage [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   fill;
@@ -34,13 +36,42 @@ module stream_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // entry gates take the free clock, because clk can itself be gated and a second
+  // gate in series would lengthen the branch
+  if (GATED_ENTRIES) begin : g_gated
+    logic [DEPTH-1:0][WIDTH-1:0] entries;
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+      logic             entry_clk;
+      logic [WIDTH-1:0] entry;
+
+      clock_gate u_gate (
+        .clk         (free_clk),
+        .enable      (push && write_pointer == POINTER_BITS'(k)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= push_data;
+      end
+
+      assign entries[k] = entry;
     end
+
+    assign head_data = entries[read_pointer];
+  end else begin : g_multiplexed
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        storage[write_pointer] <= push_data;
+      end
+    end
+
+    assign head_data = storage[read_pointer];
   end
 
-  assign head_data = storage[read_pointer];
   assign not_empty = fill != '0;
 
   // checks also read the reset level, because a run that starts with the reset already
