@@ -30,7 +30,7 @@ hough_part-floorplan: hough_part-synth
 	  do-floorplan
 
 hough_part-globalplace: hough_part-floorplan
-	$(STAGE) hough_part globalplace place "$(PART)/2_floorplan.odb $(PART)/2_floorplan.sdc" \
+	$(STAGE) hough_part globalplace place "$(PART)/2_floorplan.odb $(PART)/2_floorplan.sdc flow/tie_share.tcl" \
 	  "$(PART)/3_3_place_gp.odb" \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -96,7 +96,7 @@ ebsd_hough-floorplan: ebsd_hough-synth
 	  do-floorplan
 
 ebsd_hough-globalplace: ebsd_hough-floorplan
-	$(STAGE) ebsd_hough globalplace place "$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.sdc" \
+	$(STAGE) ebsd_hough globalplace place "$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.sdc flow/tie_share.tcl" \
 	  "$(TOP)/3_3_place_gp.odb" \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -174,6 +174,18 @@ ci-check-floorplan: hough_part-globalplace
 
 ci-check-floorplan-fails: hough_part-globalplace
 	! $(call orfs,hough_part) check-floorplan PLACED_STAGE=3_3_place_gp MACRO_ROWS_HALO_X=30
+
+# A copy of the globally placed partition with a tie net of more than 7
+# loads and a shared tie net on a port (scripts/tie_share_bad.py) must fail
+# on both.
+TIES_BAD = build/checks/tie_share_bad
+.PHONY: ci-check-ties-fails
+ci-check-ties-fails: hough_part-globalplace
+	mkdir -p build/checks
+	$(CHECKS_OPENROAD) scripts/tie_share_bad.py $(PART)/3_3_place_gp.odb $(TIES_BAD).odb > $(TIES_BAD).log 2>&1
+	! $(call orfs,hough_part) check-floorplan PLACED_STAGE=3_3_place_gp PLACED_ODB=$(TIES_BAD).odb >> $(TIES_BAD).log 2>&1
+	grep 'FAIL: tie net .* loads, more than 7' $(TIES_BAD).log
+	grep 'FAIL: tie net .* reaches port scan_out\[0\]' $(TIES_BAD).log
 
 # CI: the partition through global placement
 .PHONY: ci-flow

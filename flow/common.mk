@@ -37,7 +37,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
-export POST_GLOBAL_PLACE_TCL = flow/connect.tcl
+export POST_GLOBAL_PLACE_TCL = flow/tie_share.tcl
 export POST_DETAIL_PLACE_TCL = flow/connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -76,8 +76,9 @@ placed-timing:
 	  $(OPENROAD_CMD) flow/timing.tcl
 
 PLACED_STAGE ?= 3_place
+PLACED_ODB ?= $(RESULTS_DIR)/$(PLACED_STAGE).odb
 check-floorplan:
-	PLACED_STAGE=$(PLACED_STAGE) ODB=$(RESULTS_DIR)/$(PLACED_STAGE).odb $(OPENROAD_EXE) -no_init -threads 1 -exit -python scripts/check_floorplan.py
+	PLACED_STAGE=$(PLACED_STAGE) ODB=$(PLACED_ODB) $(OPENROAD_EXE) -no_init -threads 1 -exit -python scripts/check_floorplan.py
 
 # scan chains on the placed database
 # ORFS's clock tree step reads 3_place.odb, so the stitched database takes

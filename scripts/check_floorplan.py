@@ -19,6 +19,8 @@ GRID_LAYERS = {
     "ebsd_hough": {"Metal1", "TopMetal1", "TopMetal2"},
 }
 PHYSICAL_ONLY = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
+TIE_LOADS = 7
 
 failures = []
 
@@ -166,6 +168,30 @@ if intruders:
     fail(f"{intruders} cells inside macro keep-outs of {halo_x} x {halo_y} um")
 else:
     note(f"no row{' or cell' if legalized else ''} within {halo_x} x {halo_y} um of a macro")
+
+# tie cells
+# A tie cell serves at most 7 pins, so that an antenna diode added by the
+# route stays under the fanout limit of 8. A tie net that reaches a port is
+# never shared: the scan stitching removes the tie cell on each scan_out.
+ties = {name: 0 for name in TIE_CELLS}
+largest = 0
+misses = len(failures)
+for inst in cells:
+    name = inst.getMaster().getName()
+    if name not in ties:
+        continue
+    ties[name] += 1
+    nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+    if not nets:
+        continue
+    loads = sum(1 for iterm in nets[0].getITerms() if iterm.isInputSignal())
+    largest = max(largest, loads)
+    if loads > TIE_LOADS:
+        fail(f"tie net {nets[0].getName()} has {loads} loads, more than {TIE_LOADS}")
+    if loads > 1 and nets[0].getBTerms():
+        fail(f"tie net {nets[0].getName()} is shared by {loads} pins and reaches port {nets[0].getBTerms()[0].getName()}")
+if len(failures) == misses:
+    note(f"{ties['sg13g2_tiehi']} tie-high and {ties['sg13g2_tielo']} tie-low cells, at most {largest} loads a tie net")
 
 # utilization
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)

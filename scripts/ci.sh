@@ -42,6 +42,7 @@ step flow-part make ci-flow
 step early-part signoff run signoff/hough_part.toml --early build/hough_part/results/ihp-sg13g2/hough_part/base/3_3_place_gp.odb --out "$out/hough_part.early"
 step floorplan-part make ci-check-floorplan
 step floorplan-fault make ci-check-floorplan-fails
+step floorplan-ties-fault make ci-check-ties-fails
 
 # top synthesis and its constraints
 step synth-top make ebsd_hough-synth-ci
