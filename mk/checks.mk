@@ -3,8 +3,9 @@ CHECKS_PART = build/hough_part/results/ihp-sg13g2/hough_part/base
 CHECKS_TOP = build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/base
 CHECKS_OPENROAD = openroad -no_init -no_splash -threads 1 -exit -python
 
-# databases read; pass the routed 6_final.odb at sign-off
-UTILIZATION_ODB ?= $(CHECKS_PART)/3_place.odb
+# databases read; pass the routed 6_final.odb at sign-off. Utilization is
+# judged on the routed partition only (band 51% to 53%).
+UTILIZATION_ODB ?= $(CHECKS_PART)/6_final.odb
 HOLD_ODB ?= $(CHECKS_PART)/3_place.odb
 HOLD_TOP_ODB ?= $(CHECKS_TOP)/6_final.odb
 CHANNELS_ODB ?= $(CHECKS_TOP)/3_place.odb

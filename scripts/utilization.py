@@ -11,17 +11,17 @@ parser = argparse.ArgumentParser(
     prog="utilization.py",
     description="Utilization of one level: standard cells without fill, decap and tap cells, "
     "plus macros, over the core area.",
-    epilog="The specification's partition utilization of 52% is a target, not a limit, so the "
-    "check passes anywhere within the band and prints the distance to the target. The band is "
-    "47% to 57% by default. A placed database lacks the clock tree and hold repair, about 2.4 "
-    "points of cells by the plan's estimate, and a routed one has them, so one band serves both. "
-    "Below it the partition is larger than its cells need, and above it the free area is less "
-    "than the plan's margin for the clock tree, repair and routing.",
+    epilog="The specification's partition utilization of 52% is a target, not a limit. The check "
+    "reads the routed partition (6_final.odb), which holds the clock tree and the hold repair, and "
+    "passes within 51% to 53%, printing the distance to the target. Below the band the partition is "
+    "larger than its cells need; above it the free area is less than the plan's margin for routing. "
+    "A placed database lacks the clock tree and hold repair, so read at placement it needs a lower "
+    "band given by --low and --high.",
 )
-parser.add_argument("odb", help="database to read, for example 3_place.odb or 6_final.odb")
+parser.add_argument("odb", help="database to read: the routed 6_final.odb")
 parser.add_argument("--target", type=float, default=52.0, help="target in percent (default 52)")
-parser.add_argument("--low", type=float, default=47.0, help="lowest accepted percent (default 47)")
-parser.add_argument("--high", type=float, default=57.0, help="highest accepted percent (default 57)")
+parser.add_argument("--low", type=float, default=51.0, help="lowest accepted percent (default 51)")
+parser.add_argument("--high", type=float, default=53.0, help="highest accepted percent (default 53)")
 args = parser.parse_args()
 
 # database

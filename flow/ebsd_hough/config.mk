@@ -28,8 +28,8 @@ export SDC_INCLUDED_FILES = constraints/ebsd_hough.scan.sdc
 # floorplan
 # The north-east notch, 40% of the width by 45% of the height, belongs to
 # the neighbouring block and is cut out of the die.
-export DIE_AREA = 0 0 4928.64 0 4928.64 1898.92 2957.76 1898.92 2957.76 3452.5 0 3452.5
-export CORE_AREA = 24 26.46 4904.16 26.46 4904.16 1874.88 2933.28 1874.88 2933.28 3428.46 24 3428.46
+export DIE_AREA = 0 0 4869.12 0 4869.12 1876.24 2921.28 1876.24 2921.28 3414.7 0 3414.7
+export CORE_AREA = 24 26.46 4844.64 26.46 4844.64 1852.2 2896.8 1852.2 2896.8 3390.66 24 3390.66
 export MACRO_PLACEMENT_TCL = flow/ebsd_hough/floorplan.tcl
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6

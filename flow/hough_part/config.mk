@@ -9,8 +9,8 @@ export SDC_FILE = constraints/hough_part.func.sdc
 export SDC_INCLUDED_FILES = constraints/hough_part.scan.sdc
 
 # floorplan
-export DIE_AREA = 0 0 1600 1600
-export CORE_AREA = 5.28 7.56 1594.56 1591.38
+export DIE_AREA = 0 0 1580.32 1581.1
+export CORE_AREA = 5.28 7.56 1574.88 1572.48
 export MACRO_PLACEMENT_TCL = flow/hough_part/floorplan.tcl
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 6
