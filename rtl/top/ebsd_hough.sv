@@ -28,9 +28,12 @@ module ebsd_hough (
   localparam logic [3:0] LANES = 4'd4;
   localparam int PIXEL_SLOTS = 8;
 
-  // FIFO entries behind their own clock gates, or on hold multiplexers
-  localparam bit GATED_PIXEL_ENTRIES = 1'b1;
-  localparam bit GATED_PEAK_ENTRIES = 1'b1;
+  // FIFO entries on hold multiplexers
+  // Behind their own gates the entries clocked up to 0.6 ns after the
+  // sorter's registers once routed, past the flat skew limit, because the
+  // tree builder balances each entry gate as a zero-latency sink.
+  localparam bit GATED_PIXEL_ENTRIES = 1'b0;
+  localparam bit GATED_PEAK_ENTRIES = 1'b0;
 
   // clock gates are open in scan
   logic gate_test_enable;
