@@ -21,6 +21,9 @@ FLOW_ROWS = (
 FLOW_NAME = re.compile(r"^(clkbuf|clkload|delaybuf|hold[0-9]|place[0-9]|rebuffer[0-9]|wire[0-9]|fanout[0-9]"
                        r"|split[0-9]|load_slew[0-9]|max_length[0-9]|max_cap[0-9]|gain[0-9])")
 ARRAY_INDEX = re.compile(r"\[[0-9]+\]")
+# a slash escaped with a backslash belongs to a name (a tree buffer named
+# after a gated clock net), not to the hierarchy
+SEPARATOR = re.compile(r"(?<!\\)/")
 
 parser = argparse.ArgumentParser(
     prog="unit_cells.py",
@@ -53,7 +56,7 @@ def read_block(path):
 
 
 def unit_of(name):
-    path = name.replace("\\", "").split("/")[:-1]
+    path = [part.replace("\\", "") for part in SEPARATOR.split(name)[:-1]]
     if not path:
         return None, None
     unit = "/".join(path[:args.depth])
@@ -71,7 +74,7 @@ def count(block):
         kind = master.getType()
         area = master.getWidth() * master.getHeight() / micron**2
         name = inst.getName()
-        leaf = name.replace("\\", "").split("/")[-1]
+        leaf = SEPARATOR.split(name)[-1].replace("\\", "")
 
         if master.isBlock():
             group = "SRAM" if master.getName().startswith(SRAM_NAMES) else "hardened block"
