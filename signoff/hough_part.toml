@@ -47,6 +47,16 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# release 1.1 outline and cells (Plan, section Area recovery); the
+# locked die-area goal stays the ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 2500000
+
+[[goal]]
+figure = "placed_cells"
+max = 42000
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
@@ -83,3 +93,10 @@ reason = "asynchronous assertion, release through the two-stage reset synchroniz
 [[retimed]]
 registers = ["g_lane*.u_vote_lane.pixel_u[0]", "g_lane*.u_vote_lane.pixel_v[0]", "g_lane*.u_vote_lane.u_e0[0]", "g_lane*.u_vote_lane.v_e0[0]"]
 reason = "bit 0 of every pixel coordinate is constant 1 (Interface, pixel coordinates); synthesis ties the pass register's bit, which differs from the RTL only before the first pixel is loaded"
+
+# directed bench on the partition's own ports, with strengths above 2^23 and a slow peak sink
+# the design's bench reaches the partition only through the top
+[[extra_bench]]
+top = "hough_part_strength_tb"
+files = ["tb_directed/hough_part_strength_tb.sv"]
+plusargs = ["+credit_gap=1", "+credit_gap=100"]

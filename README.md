@@ -189,6 +189,7 @@ the scan chain list (`runs/handoff-reports.rst`). `doc/integration.rst` holds th
 | `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports, registers, arithmetic, resets), `integration.rst`, `design_review.rst`, `model.rst` |
 | `rtl/` | SystemVerilog: `common/` wrappers (clock gate, synchronizers), `part/` the partition, `top/` the top level |
 | `tb/` | the top-level bench, the checkers that a second bench binds to the clock gate cells and accumulator macros, and the partition bench |
+| `tb_directed/` | directed benches that a level's sign-off configuration runs beside the design's bench (`[[extra_bench]]`) |
 | `model/` | the bit-exact reference model and the pattern generator; `tests/cases/` are its generated cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the OpenROAD-flow-scripts configuration and hooks per level |
