@@ -2151,6 +2151,25 @@ workload's power is measured again once the change is placed.
 Cycle counts. None change, because every register loads in exactly the
 cycles it loads today.
 
+Clock tree trial. The trial took the RTL with all 54 new gates through
+both levels on the release 1.0 outline (run record "Release 1.1 trial
+build"). The partition met its targets. At the top, flat skew at the slow
+corner was 1.056 ns against 0.7 ns. The tree builder hangs every clock
+gate at the top on the tree that also feeds the partitions, as a sink
+without insertion delay, and balances it against the registers' tree with
+a chain of 14 to 17 delay buffers. The gate's own delay and its two
+levels of leaf buffers are then added after the chain, so the sorter FIFO
+entries arrived 0.1 to 0.6 ns and the pixel FIFO entries 0.6 ns after the
+top's other registers. The sorter gate has no chain and its registers
+arrived about 0.3 ns early. Withdrawing the sorter FIFO gates alone would
+have left the pixel FIFO entries as the latest registers, so both FIFOs
+at the top keep their hold multiplexers in release 1.1
+(``GATED_PIXEL_ENTRIES`` and ``GATED_PEAK_ENTRIES`` are 0). That gives up
+3,700 synthesized cells of the top's saving. The partition keeps its 14
+gates, whose tree the builder balances within 0.41 ns across a partition
+(0.35 ns in release 1.0.1). Tapping each entry gate at the tree level
+that matches its branch's latency would let the top's gates return.
+
 Filter schedule
 ^^^^^^^^^^^^^^^
 
@@ -2490,3 +2509,44 @@ The corridor keeps 200 um, and 268 um under the notch. The channels stay
 at most 40 um. With the saving of the 2-cycle trial and its gates
 (change 5's schedule saves less), the partition's core would be about
 1,527 um (estimate).
+
+The release 1.1 RTL froze at commit 1b23395, once the 14 partition gates
+had passed the benches, ``make lanes``, sign-off's function checks and the
+clock-tree trial, and the top's FIFO gates had been withdrawn (section
+Storage behind clock gates). The outline of release 1.1 was set from the
+routed partition of the trial build instead (run record "Release 1.1 trial build"), since placement
+lacks the clock tree and hold cells. On the release 1.0 outline that
+partition held 672,620 um2 of standard cells, 50.7% with the banks. The
+core for 52% follows as (672,620 + 602,601) / 0.52 = 2,452,348 um2, and
+the die was rounded to whole cell rows and sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - partition die
+     - 1,580.32 x 1,581.10 um, 2.499 mm2
+   * - partition core
+     - (5.28, 7.56) to (1,574.88, 1,572.48) um, 1,569.60 x 1,564.92 um
+       (3,270 sites by 414 rows)
+   * - bank channels
+     - 340.2 um each (90 rows)
+   * - partition utilization, routed
+     - (674,311 + 602,601) / 2,456,298 = 52.0%
+   * - top bounding box
+     - 4,869.12 x 3,414.70 um
+   * - notch
+     - 1,947.84 x 1,538.46 um (40.0% by 45.1%), from (2,921.28,
+       1,876.24) to (4,869.12, 3,414.70) um
+   * - top area
+     - 13.63 mm2
+   * - channels between partitions
+     - 39.68 um
+
+The partition shrinks less than estimated. Its standard cells fell by
+56,812 um2 against the estimated 84,044 um2, mostly because
+``u_conv_engine`` kept 13,680 cells against the 12,632 estimated, and the
+trees behind the new gates added 98 clock buffers (6,247 um2). The
+utilization check now reads the routed partition and accepts 51% to 53%.

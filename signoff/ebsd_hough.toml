@@ -25,6 +25,17 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# release 1.1 outline, whose bounding box is 16.63 mm2 (the L 13.63 mm2),
+# and the top's own cells (Plan, section Area recovery); the locked
+# die-area goal stays the ceiling
+[[goal]]
+figure = "die_area_um2"
+max = 16630000
+
+[[goal]]
+figure = "placed_cells"
+max = 29000
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
