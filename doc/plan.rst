@@ -2166,10 +2166,11 @@ have left the pixel FIFO entries as the latest registers, so both FIFOs
 at the top keep their hold multiplexers in release 1.1
 (``GATED_PIXEL_ENTRIES`` and ``GATED_PEAK_ENTRIES`` are 0). That gives up
 3,700 synthesized cells of the top's saving. The partition keeps its 14
-gates, whose tree the builder balances within 0.41 ns across a partition
-(0.35 ns in release 1.0.1). Tapping each entry gate at the tree level
-that matches its branch's latency would let the top's gates return.
-
+gates. Its gated branches arrive up to 0.18 ns after its earliest bank,
+the latest being ``u_peak_out``'s entries, against the 0.15 ns set above,
+and sign-off measures the partition's clock skew at 0.326 ns (0.323 ns in
+release 1.0.1). Tapping each entry gate at the tree level that matches
+its branch's latency would let the top's gates return.
 Filter schedule
 ^^^^^^^^^^^^^^^
 
@@ -2548,5 +2549,6 @@ the die was rounded to whole cell rows and sites:
 The partition shrinks less than estimated. Its standard cells fell by
 56,812 um2 against the estimated 84,044 um2, mostly because
 ``u_conv_engine`` kept 13,680 cells against the 12,632 estimated, and the
-trees behind the new gates added 98 clock buffers (6,247 um2). The
-utilization check now reads the routed partition and accepts 51% to 53%.
+trees behind the new gates added 98 clock buffers (6,247 um2). In
+release 1.1 the utilization check reads the routed partition and accepts
+51% to 53%.
