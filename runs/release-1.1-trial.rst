@@ -184,9 +184,12 @@ Flat timing passes at both of sign-off's RC corners::
 Function
 --------
 
-On the 1.1 RTL sign-off's function checks pass at both levels. The
-mutants, with the directed partition bench (run record "Mutants: release
-1.1"):
+On the 1.1 RTL sign-off's function checks pass at both levels, gatesim
+on the new outline's final netlists included. The partition's mutants
+count a directed bench on its own ports (``tb_directed``), which catches
+one survivor of the design's bench, a stuck bit 23 of a peak strength. The
+other nine survivors change no output under the Interface's inputs, as
+the run record "Mutants: release 1.1" argues one by one.
 
 .. list-table::
    :header-rows: 1
