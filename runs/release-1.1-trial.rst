@@ -12,7 +12,9 @@ through both levels twice, with ``NUM_CORES=4`` on builds of their own:
 * on the release 1.1 outline, with the top's 40 FIFO entry gates withdrawn
   (commit 1b23395).
 
-Neither build ran the whole sign-off. Flat timing, the sign-off timing
+These commits, the directed bench and the record "Mutants: release 1.1"
+are on the branch ``outline11``, which joins the main line once release
+1.0.1 is made. Neither build ran the whole sign-off. Flat timing, the sign-off timing
 group of the partition and the function checks were run as listed below.
 
 Partition
