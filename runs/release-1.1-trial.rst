@@ -58,7 +58,15 @@ The repair judges its nets before the second route only, so it did not
 see the miss that it made. Sign-off's timing group on this partition
 passes slack in every mode and corner (setup +0.033 ns, hold +0.073 ns,
 clock skew 0.326 ns) and fails electrical on those 9 pins. This is open
-for release 1.1.
+for release 1.1. Sign-off does not count antenna diodes as fanout (its
+worst partition net in release 1.0.1 reads 3 loads where the net has 12
+pins), so the repair need not split such a net. Two trials on a copy of
+the routed partition did not stop it. Taking the diodes off their nets
+during ``repair_design`` crashed the following timing repair in the global
+router's callbacks (signal 11 in ``GlobalRouter::addDirtyNet``), and
+raising the session's fanout limit had no effect, since the Liberty's
+``default_max_fanout`` of 8 still applies. Running ``repair_design`` only
+when the check finds a slew or capacitance miss is the next trial.
 
 Clock tree at the top
 ---------------------
