@@ -60,13 +60,22 @@ passes slack in every mode and corner (setup +0.033 ns, hold +0.073 ns,
 clock skew 0.326 ns) and fails electrical on those 9 pins. This is open
 for release 1.1. Sign-off does not count antenna diodes as fanout (its
 worst partition net in release 1.0.1 reads 3 loads where the net has 12
-pins), so the repair need not split such a net. Two trials on a copy of
-the routed partition did not stop it. Taking the diodes off their nets
-during ``repair_design`` crashed the following timing repair in the global
-router's callbacks (signal 11 in ``GlobalRouter::addDirtyNet``), and
-raising the session's fanout limit had no effect, since the Liberty's
-``default_max_fanout`` of 8 still applies. Running ``repair_design`` only
-when the check finds a slew or capacitance miss is the next trial.
+pins), so the repair need not split such a net. Three trials on a copy of
+the routed partition did not stop it. Raising the session's fanout limit
+had no effect, since the Liberty's ``default_max_fanout`` of 8 still
+applies. Taking the diodes off their nets during ``repair_design``, and
+running ``repair_design`` only on a slew or capacitance miss, both left
+``repair_design`` with nothing to change, and in both the setup repair
+that follows then crashed in the global router's callbacks::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+The fix has to come after ``repair_design``, for example by taking out
+the buffers that it puts on a net whose loads are within the limit
+without the diodes.
 
 Clock tree at the top
 ---------------------
