@@ -29,6 +29,14 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Parasitics: the nets that the repair makes or changes have no extracted
+# wires, and without an estimate the resizer judges them on wire-load
+# models (EST-0027), which left a buffer of the smallest size driving a
+# 560 um net at 1.48 ns of slew. The placement estimate is set first, so
+# that the resizer re-estimates each net that it changes, and the
+# extracted parasitics are then read over it for every routed net.
+estimate_parasitics -placement
+
 # parasitics from flow/eco_extract.tcl
 read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_fast.spef
@@ -182,6 +190,22 @@ foreach inst [$block getInsts] {
 # repair on the extracted wires
 set insts_before [llength [$block getInsts]]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+# repair_design sizes its new buffers on estimated wires, and nothing
+# resizes them after the second route: a fanout split of a reset net came
+# out of it with a sg13g2_buf_1 driving four antenna diodes and loads
+# 560 um away at 1.48 ns of slew (1.34 ns on placement estimates). Its
+# buffers take the drive of this repair's own buffer, sg13g2_buf_4.
+set sized {}
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]]} continue
+  if {[regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+    replace_cell [get_cells [list [$inst getName]]] sg13g2_buf_4
+    lappend sized [$inst getName]
+  }
+}
+if {[llength $sized] > 0} {
+  utl::info FLW 126 "eco: [llength $sized] buffers of repair_design sized to sg13g2_buf_4: [join $sized {, }]"
+}
 foreach name [eco_violating_nets] {
   eco_buffer_net $block $name
 }

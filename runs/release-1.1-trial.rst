@@ -77,6 +77,51 @@ The fix has to come after ``repair_design``, for example by taking out
 the buffers that it puts on a net whose loads are within the limit
 without the diodes.
 
+Three more trials were run on a copy of the routed trial partition, each
+through the second route and the final report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trial
+     - Result
+   * - 4: list the nets that only their diodes take over 8 loads before
+       ``repair_design`` (one net), and take its buffers on those nets out
+       again with ``remove_buffers fanout18724 fanout18723``
+     - the two buffers were removed (``RSZ-0026 Removed 2 buffers``), and
+       the setup repair then crashed as in trials 2 and 3 (signal 11 in
+       ``GlobalRouter::addDirtyNet``)
+   * - 5: ``estimate_parasitics -placement`` before the extracted
+       parasitics are read, so that the resizer estimates each net that
+       it changes instead of using wire-load models (``EST-0027`` gone)
+     - the same split with two ``sg13g2_buf_1``; the final report reads
+       1.34 ns of slew on the same 9 pins, against 1.48 ns
+   * - 5 with ``repair_design`` left out, to see whether the crash
+       follows the parasitics
+     - the setup repair crashed at its first resize, as before
+   * - 6: trial 5, and every buffer that ``repair_design`` adds in the
+       post-route repair is resized to ``sg13g2_buf_4``, the drive of the
+       repair's own buffer for a net over its limit on the routed wire
+     - final report: 0 slew, 0 capacitance and 0 fanout misses, worst
+       setup slack +0.06 ns; sign-off on it (``--only electrical,slack,clocks``):
+       electrical 19 of 19, slack 39 of 39 and clocks 10 of 10 passed,
+       setup +0.033 ns, hold +0.060 ns
+
+Trial 6 is in the flow (``flow/eco.tcl``): the repair keeps the split that
+the fanout limit asks for, and its buffers drive the routed wire::
+
+    [INFO RSZ-0035] Found 1 fanout violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+    [INFO FLW-0126] eco: 2 buffers of repair_design sized to sg13g2_buf_4: fanout18723, fanout18724
+
+The crash of the setup repair stays a weakness of the flow: a routed level
+whose post-route check finds a setup or hold miss and no net that
+``repair_design`` changes stops with signal 11 in the post-route repair. The
+build then fails loudly; it does not pass a miss. No release build has
+met it, since every release level so far either passed unchanged or had a
+net for ``repair_design``.
+
 Clock tree at the top
 ---------------------
 
