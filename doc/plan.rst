@@ -2351,6 +2351,21 @@ The plan's estimate is up to about 140 buffers per partition (half of the
 trial's 277). Placed nets then keep less slew headroom until the repair after
 global routing. Scan, clock gating and the cycle counts are unaffected.
 
+Change 6 is not taken in release 1.1, and the 10% trial was not run. The
+trial build at 20% (run record "Release 1.1 trial build") already failed
+the first condition: the post-route check of its routed partition found a
+setup miss of -0.034 ns, so the partition passed sign-off's timing only
+after the repair's second route. Less margin ahead of the tree only makes
+that more likely. The margins stay at 20% up to the clock tree and 45%
+(slew) and 35% (capacitance) after global routing, and the fanout limit
+stays at 8, the Liberty's and sign-off's. The post-route repair itself
+was changed for release 1.1: its ``repair_design`` had split a reset net
+that four antenna diodes took over 8 loads with two ``sg13g2_buf_1``,
+sized on wire-load models, and left 9 pins at 1.48 ns of slew against
+1.2 ns. It now estimates the nets that it changes from placement and
+gives its buffers the drive of ``sg13g2_buf_4`` (same record, section
+Partition).
+
 Cells by unit
 ~~~~~~~~~~~~~
 
