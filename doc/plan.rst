@@ -1817,6 +1817,284 @@ area recovery would come from these places:
 * the clock tree and the buffers that the flow inserts, which the tables
   list in their last column and in the rows outside units.
 
+Release 1.1
+~~~~~~~~~~~
+
+The same script on the release 1.1 trial build (run record "Release 1.1
+trial build", section Partition): the partition routed on the release
+1.1 outline after the post-route repair's buffer sizing (commit 3153c9b),
+and the top of that trial, built on the partition's views from before
+that repair. The columns after the first are release 1.1's. The release
+1.1 build replaces these figures when it is made. The block comes to
+28,133 + 4 x 41,049 = 192,329 placed cells and 3,196,790 um2 of standard
+cells, against 228,035 and 3,431,139 um2 in the table above, with 7,666
+tie cells instead of 23,775.
+
+.. list-table:: Partition ``hough_part``, release 1.0 and 1.1
+   :header-rows: 1
+   :widths: 34 11 11 13 11 10 10
+
+   * - Unit
+     - 1.0 cells
+     - 1.1 cells
+     - 1.1 area (um2)
+     - Registers
+     - Tie cells
+     - Flow buffers
+   * - ``u_conv_engine``
+     - 15,309
+     - 13,680
+     - 172,517
+     - 785
+     - 253
+     - 1,358
+   * - ``g_lane[0..3].u_vote_lane`` (4)
+     - 10,006
+     - 9,766
+     - 118,393
+     - 456
+     - 189
+     - 434
+   * - ``u_nms``
+     - 8,223
+     - 3,539
+     - 113,460
+     - 1,481
+     - 420
+     - 654
+   * - ``g_bank[0..3].u_acc_bank`` (4)
+     - 5,132
+     - 4,134
+     - 71,765
+     - 568
+     - 355
+     - 1,083
+   * - ``u_bank_arbiter``
+     - 2,555
+     - 2,370
+     - 30,134
+     - 170
+     - 63
+     - 235
+   * - ``u_grp_fifo``
+     - 1,814
+     - 1,459
+     - 37,480
+     - 410
+     - 110
+     - 455
+   * - ``u_peak_out``
+     - 1,485
+     - 1,071
+     - 23,899
+     - 239
+     - 68
+     - 282
+   * - ``u_theta_seq`` with ``trig_table``
+     - 1,147
+     - 1,103
+     - 13,780
+     - 75
+     - 23
+     - 75
+   * - ``u_pass_gather``
+     - 665
+     - 610
+     - 10,841
+     - 98
+     - 41
+     - 111
+   * - ``u_part_config``
+     - 544
+     - 526
+     - 9,580
+     - 96
+     - 0
+     - 83
+   * - ``u_acc_clear``
+     - 156
+     - 157
+     - 2,798
+     - 24
+     - 0
+     - 16
+   * - reset synchronizer and clock gates
+     - 12
+     - 12
+     - 271
+     - 4
+     - 1
+     - 3
+   * - clock tree
+     - 1,466
+     - 1,564
+     - 59,741
+     - 
+     - 
+     - 
+   * - hold, repair and port buffers outside units
+     - 911
+     - 883
+     - 8,346
+     - 
+     - 
+     - 
+   * - ``hough_part``'s own logic, tie cells and antenna diodes
+     - 103
+     - 175
+     - 1,304
+     - 5
+     - 1
+     - 
+   * - total
+     - 49,528
+     - 41,049
+     - 674,309
+     - 4,411
+     - 1,524
+     - 
+
+.. list-table:: Top ``ebsd_hough``, own logic, release 1.0 and 1.1
+   :header-rows: 1
+   :widths: 34 11 11 13 11 10 10
+
+   * - Unit
+     - 1.0 cells
+     - 1.1 cells
+     - 1.1 area (um2)
+     - Registers
+     - Tie cells
+     - Flow buffers
+   * - ``u_sorter``
+     - 16,891
+     - 16,127
+     - 256,384
+     - 2,118
+     - 933
+     - 2,675
+   * - ``u_regs``
+     - 1,921
+     - 1,860
+     - 35,921
+     - 355
+     - 0
+     - 262
+   * - ``u_pixel_fifo``
+     - 1,348
+     - 1,241
+     - 22,188
+     - 202
+     - 88
+     - 179
+   * - ``u_compactor``
+     - 1,219
+     - 1,142
+     - 17,799
+     - 151
+     - 69
+     - 170
+   * - ``u_sobel``
+     - 1,182
+     - 1,102
+     - 19,690
+     - 181
+     - 84
+     - 104
+   * - ``u_band_out``
+     - 1,016
+     - 891
+     - 14,203
+     - 132
+     - 65
+     - 100
+   * - ``u_peak_return``
+     - 874
+     - 643
+     - 25,893
+     - 368
+     - 147
+     - 128
+   * - ``u_broadcast``
+     - 858
+     - 741
+     - 20,499
+     - 250
+     - 78
+     - 108
+   * - ``u_mask_threshold``
+     - 844
+     - 814
+     - 10,899
+     - 66
+     - 19
+     - 52
+   * - ``u_reg_bridge``
+     - 559
+     - 485
+     - 10,202
+     - 108
+     - 44
+     - 88
+   * - ``u_pix_in``
+     - 304
+     - 290
+     - 5,481
+     - 51
+     - 8
+     - 26
+   * - ``u_line_buffer``, without its SRAM
+     - 210
+     - 88
+     - 1,869
+     - 16
+     - 26
+     - 46
+   * - reset synchronizers and the sorter's clock gate
+     - 19
+     - 16
+     - 405
+     - 5
+     - 1
+     - 
+   * - clock tree
+     - 992
+     - 1,057
+     - 44,192
+     - 
+     - 
+     - 
+   * - hold, repair and port buffers outside units
+     - 949
+     - 956
+     - 10,168
+     - 
+     - 
+     - 
+   * - ``ebsd_hough``'s own logic, tie cells and antenna diodes
+     - 737
+     - 680
+     - 3,760
+     - 0
+     - 8
+     - 
+   * - total
+     - 29,923
+     - 28,133
+     - 499,553
+     - 4,003
+     - 1,570
+     - 
+
+Every register is still a scan flip-flop with a reset pin. The tie
+cells serve groups of up to 7 pins within 20 um of the group's first pin (section Area recovery,
+Tie cells). ``u_nms`` loses 4,684 cells, since its row store holds its
+value behind a clock gate instead of a multiplexer per bit and its tie
+cells are shared; the
+partition's other gated units lose less, and the trees behind the 14
+gates add 98 clock buffers. The top's FIFOs keep their multiplexers in
+release 1.1 (section Storage behind clock gates), so the top's units
+fall mostly by their tie cells.
+
 Area recovery
 -------------
 
