@@ -272,9 +272,49 @@ the run record "Mutants: release 1.1" argues one by one.
 The top's figures are the same with its FIFO gates withdrawn (the same 30
 and 20 mutants are drawn, and the same four survive).
 
+Sign-off runs on the trial
+--------------------------
+
+Two release runs of the trial were started beside the release 1.0.1
+build, with ``-j 4`` and ``-j 2``, and neither finished:
+
+* the top (``signoff run --release`` of commit 2019a76 on the trial
+  layout, built on the partition's views from before the repair's buffer
+  sizing): 24 checks passed (lock, design, size, structure, crossings,
+  equiv, placement, antenna, electrical, parasitics, slack, corners,
+  routing, constrained, clocks, exceptions, sdc, bench, grid, coverage,
+  power, ir), and then the kernel's out-of-memory killer ended its
+  sign-off process (8 GB resident) and one of its KLayout runs (11 GB)
+  while the machine also ran the release 1.0.1 build's sign-off. drc,
+  lvs, rtl, gatesim, macros, mutants, goals and record were not judged.
+* the partition after the repair's buffer sizing (commit f600af8): lock,
+  design, size, structure, bench, crossings, antenna, equiv, grid, macros
+  and lvs passed, and the run was then stopped to keep memory for the
+  release 1.0.1 build. Its power check alone was run afterwards.
+
+Power at the workload, from sign-off's power check on these runs (the
+top's own logic is the sum of its instance table; the block adds four
+partitions, as sign-off does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1 trial
+   * - partition
+     - 48.53 mW
+     - 45.18 mW
+   * - top's own logic
+     - 21.57 mW
+     - 22.71 mW
+   * - block
+     - 215.70 mW
+     - 203.43 mW
+
 Not run
 -------
 
-The sign-off run of either level, DRC, LVS, power and IR drop, the fast
-corner of flat timing on the first build, and the own checks other than
-flat timing and utilization.
+DRC and LVS of the top, the extra DRC rules of the partition, IR drop of
+the partition, the fast corner of flat timing on the first build, and the
+own checks other than flat timing, utilization and ``make unit-cells``.
