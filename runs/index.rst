@@ -344,6 +344,17 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 731,123 / 509,547
      - `clean-checkout-ninth`_
+   * - 30
+     - hough_part
+     - 3153c9b
+     - release 1.1 trial partition, post-route repair with placement estimates for changed nets and its buffers sized to sg13g2_buf_4: the 9 slew misses are gone; sign-off electrical, slack and clocks pass
+     - +0.033
+     - not read
+     - +0.060
+     - 0
+     - 0
+     - 674,309
+     - `release-1.1-trial`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst

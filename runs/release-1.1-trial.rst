@@ -77,6 +77,51 @@ The fix has to come after ``repair_design``, for example by taking out
 the buffers that it puts on a net whose loads are within the limit
 without the diodes.
 
+Three more trials were run on a copy of the routed trial partition, each
+through the second route and the final report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Trial
+     - Result
+   * - 4: list the nets that only their diodes take over 8 loads before
+       ``repair_design`` (one net), and take its buffers on those nets out
+       again with ``remove_buffers fanout18724 fanout18723``
+     - the two buffers were removed (``RSZ-0026 Removed 2 buffers``), and
+       the setup repair then crashed as in trials 2 and 3 (signal 11 in
+       ``GlobalRouter::addDirtyNet``)
+   * - 5: ``estimate_parasitics -placement`` before the extracted
+       parasitics are read, so that the resizer estimates each net that
+       it changes instead of using wire-load models (``EST-0027`` gone)
+     - the same split with two ``sg13g2_buf_1``; the final report reads
+       1.34 ns of slew on the same 9 pins, against 1.48 ns
+   * - 5 with ``repair_design`` left out, to see whether the crash
+       follows the parasitics
+     - the setup repair crashed at its first resize, as before
+   * - 6: trial 5, and every buffer that ``repair_design`` adds in the
+       post-route repair is resized to ``sg13g2_buf_4``, the drive of the
+       repair's own buffer for a net over its limit on the routed wire
+     - final report: 0 slew, 0 capacitance and 0 fanout misses, worst
+       setup slack +0.06 ns; sign-off on it (``--only electrical,slack,clocks``):
+       electrical 19 of 19, slack 39 of 39 and clocks 10 of 10 passed,
+       setup +0.033 ns, hold +0.060 ns
+
+Trial 6 is in the flow (``flow/eco.tcl``): the repair keeps the split that
+the fanout limit asks for, and its buffers drive the routed wire::
+
+    [INFO RSZ-0035] Found 1 fanout violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+    [INFO FLW-0126] eco: 2 buffers of repair_design sized to sg13g2_buf_4: fanout18723, fanout18724
+
+The crash of the setup repair stays a weakness of the flow: a routed level
+whose post-route check finds a setup or hold miss and no net that
+``repair_design`` changes stops with signal 11 in the post-route repair. The
+build then fails loudly; it does not pass a miss. No release build has
+met it, since every release level so far either passed unchanged or had a
+net for ``repair_design``.
+
 Clock tree at the top
 ---------------------
 
@@ -227,9 +272,49 @@ the run record "Mutants: release 1.1" argues one by one.
 The top's figures are the same with its FIFO gates withdrawn (the same 30
 and 20 mutants are drawn, and the same four survive).
 
+Sign-off runs on the trial
+--------------------------
+
+Two release runs of the trial were started beside the release 1.0.1
+build, with ``-j 4`` and ``-j 2``, and neither finished:
+
+* the top (``signoff run --release`` of commit 2019a76 on the trial
+  layout, built on the partition's views from before the repair's buffer
+  sizing): 24 checks passed (lock, design, size, structure, crossings,
+  equiv, placement, antenna, electrical, parasitics, slack, corners,
+  routing, constrained, clocks, exceptions, sdc, bench, grid, coverage,
+  power, ir), and then the kernel's out-of-memory killer ended its
+  sign-off process (8 GB resident) and one of its KLayout runs (11 GB)
+  while the machine also ran the release 1.0.1 build's sign-off. drc,
+  lvs, rtl, gatesim, macros, mutants, goals and record were not judged.
+* the partition after the repair's buffer sizing (commit f600af8): lock,
+  design, size, structure, bench, crossings, antenna, equiv, grid, macros
+  and lvs passed, and the run was then stopped to keep memory for the
+  release 1.0.1 build. Its power check alone was run afterwards.
+
+Power at the workload, from sign-off's power check on these runs (the
+top's own logic is the sum of its instance table; the block adds four
+partitions, as sign-off does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1 trial
+   * - partition
+     - 48.53 mW
+     - 45.18 mW
+   * - top's own logic
+     - 21.57 mW
+     - 22.71 mW
+   * - block
+     - 215.70 mW
+     - 203.43 mW
+
 Not run
 -------
 
-The sign-off run of either level, DRC, LVS, power and IR drop, the fast
-corner of flat timing on the first build, and the own checks other than
-flat timing and utilization.
+DRC and LVS of the top, the extra DRC rules of the partition, IR drop of
+the partition, the fast corner of flat timing on the first build, and the
+own checks other than flat timing, utilization and ``make unit-cells``.

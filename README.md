@@ -24,7 +24,8 @@ at both levels (`hough_part` 28 checks, with the kit's extra DRC rules; `ebsd_ho
 flat timing, insertion delay and skew, clock trunk layers, width and double spacing, the strict antenna deck, scan shift
 through all 19 chains, the four-state reset simulation, utilization, hold share and channels. The release runs (`signoff run
 --release`, the locked limits compared) gave **SIGNOFF PASS** for `hough_part` (30 checks) and `ebsd_hough` (31) on that
-build's layout, and `make handoff` wrote the views from it. Release 1.0 (commit 6dd6767) stays buildable.
+build's layout, and `make handoff` wrote the views from it. Release 1.0 (commit 6dd6767) stays buildable. The commits after
+6549f3b carry release 1.1's RTL and flow, which no clean-checkout build has signed off yet (section Release 1.1 (not yet made)).
 
 One row stands in `signoff/pending`: `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
 partition's wire behind a partition pin, so `make antenna-strict` stands in for it. It runs a stricter copy of the kit's
@@ -149,6 +150,52 @@ Open, with the best figure and its cause:
   `make signoff` (ninth build).
 * Static IR drop is solved at the workload's average power only (Integration notes, section Open items and estimates).
 
+## Release 1.1 (not yet made)
+
+Release 1.1 recovers area toward the specification's cell estimate, without removing a function or relaxing a target,
+and shrinks the outline to the cells (plan, section Area recovery). Its RTL, constraints and flow follow the release 1.0.1
+commit on this history; no clean-checkout build of them has been made yet, so every figure in the sections above is
+release 1.0.1's. `make signoff` from a clean checkout of a commit after 6549f3b builds release 1.1's design, not 1.0.1's.
+
+Changes, with the plan's numbers:
+
+1. Tie cells are shared: after global placement, the pins of one value are grouped (at most 7 pins within 20 um of the
+   group's first pin) onto one tie cell (`flow/tie_share.tcl`).
+2. to 4. The partition's storage holds its value behind 14 clock gates of the clock-gate wrapper, with test enable and
+   scan, instead of a multiplexer per bit: the `nms` row store, the `grp_fifo` and `peak_out` entries, and the filter's
+   pipeline registers. The top's 40 FIFO entry gates were tried and withdrawn, since the tree builder balanced them 0.1 to
+   0.6 ns late (flat skew 1.056 ns against 0.7 ns); the top's FIFOs keep their multiplexers (`GATED_PIXEL_ENTRIES` and
+   `GATED_PEAK_ENTRIES` = 0).
+5. The filter's products over three cycles: dropped after its trial.
+6. Repair margins and fanout: not taken, since the trial at the present margins already needed the post-route repair;
+   the fanout limit stays the Liberty's 8. The post-route repair now sizes its buffers for the routed wire.
+
+The RTL froze at commit 1b23395. The outline is set from the routed trial partition: partition 1,580.32 x 1,581.10 um
+(2.499 mm2, 52.0% routed), top 4,869.12 x 3,414.70 um with the notch at 40.0% x 45.1% (13.63 mm2 against 13.95), channels
+39.68 um. The utilization check accepts 51% to 53% on the routed partition. The release's goals for placed cells and die
+area are in `signoff/hough_part.toml` and `signoff/ebsd_hough.toml`.
+
+Trial build on the new outline (run record "Release 1.1 trial build"), not a release figure:
+
+| Figure | Release 1.0.1 | Release 1.1 trial |
+|---|---|---|
+| Placed cells, partition / top / block | 49,641 / 29,978 / 228,542 | 41,049 / 28,133 / 192,329 |
+| Tie cells, partition / top | 5,059 / 3,539 | 1,524 / 1,570 |
+| Standard cell area, partition / top | 731,123 / 509,547 um2 | 674,309 / 499,553 um2 |
+| Flat slow setup, hold, insertion, skew | +0.049, +0.250, 3.807, 0.560 ns | +0.033, +0.195, 3.797, 0.522 ns |
+| Flat fast setup, hold, skew | +3.135, +0.055, 0.346 ns | +3.315, +0.057, 0.295 ns |
+| Power at the workload, partition / block | 48.53 / 215.70 mW | 45.18 / 203.43 mW |
+| Partition sign-off electrical, setup, hold | pass, +0.049, +0.055 ns | pass, +0.033, +0.060 ns (`--only electrical,slack,clocks`) |
+
+Open for release 1.1: the clean-checkout `make signoff` of its release commit with both release runs, `make handoff`, the
+end-of-life timing and hand-off reports, and the release record with its before-and-after table. The trial's whole
+sign-off run of the top was ended by the machine's out-of-memory killer after 24 checks had passed, and the partition's
+release run on the repaired trial partition was stopped to keep memory for the release 1.0.1 build.
+
+A weakness of the flow stands: in the post-route repair, OpenROAD's setup repair crashes (signal 11 in the global
+router's callbacks) when `repair_design` has changed no net before it. A level that meets this stops its build with the
+error; it does not pass a miss (run record "Release 1.1 trial build", section Partition).
+
 ## Building and checking
 
 The test command, which CI runs, is
@@ -157,8 +204,9 @@ The test command, which CI runs, is
 
 It checks that the committed cases equal the model's, runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench,coverage` on the partition, runs the partition bench at LANES 2 and 3, takes the partition through global
-placement with its constraint checks, checks the floorplan and scan settings (and that the check fails on a wrong setting),
-synthesizes the top, and runs `signoff run --early` on both levels. It ends with a line `N passed, M failed`.
+placement with its constraint checks, checks the floorplan and scan settings and the tie nets' fanout (and that the check fails
+on a wrong setting and on an overloaded or port-bound tie net), synthesizes the top, and runs `signoff run --early` on both
+levels. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds both levels to GDS, runs the whole `signoff run` on the partition and then on the top, and runs the
 project's own checks on the final databases: flat timing (`make flat-timing`), scan shift (`make scan-shift-part
@@ -196,6 +244,7 @@ the scan chain list (`runs/handoff-reports.rst`). `doc/integration.rst` holds th
 | `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports, registers, arithmetic, resets), `integration.rst`, `design_review.rst`, `model.rst` |
 | `rtl/` | SystemVerilog: `common/` wrappers (clock gate, synchronizers), `part/` the partition, `top/` the top level |
 | `tb/` | the top-level bench, the checkers that a second bench binds to the clock gate cells and accumulator macros, and the partition bench |
+| `tb_directed/` | directed benches that a level's sign-off configuration runs beside the design's bench (`[[extra_bench]]`) |
 | `model/` | the bit-exact reference model and the pattern generator; `tests/cases/` are its generated cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the OpenROAD-flow-scripts configuration and hooks per level |
