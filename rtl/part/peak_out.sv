@@ -85,19 +85,25 @@ module peak_out (
   end
 
   // output registers
+  // The entry at the read pointer, by a continuous assignment: Icarus
+  // Verilog cannot index the entries, written by one process each, with a
+  // variable inside a process.
+  logic [43:0] head;
+  assign head = entry[read_pointer];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pk_valid <= 1'b0;
       pk_done <= 1'b0;
     end else begin
-      pk_valid <= pop && !entry[read_pointer][43];
-      pk_done <= pop && entry[read_pointer][43];
+      pk_valid <= pop && !head[43];
+      pk_done <= pop && head[43];
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop)
-      pk_data <= entry[read_pointer][42:0];
+      pk_data <= head[42:0];
   end
 
   logic [4:0] space;
