@@ -48,6 +48,10 @@ step floorplan-ties-fault make ci-check-ties-fails
 step synth-top make ebsd_hough-synth-ci
 step early-top signoff run signoff/ebsd_hough.toml --early build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/ci/1_2_yosys.v --out "$out/ebsd_hough.early"
 
+# four-state reset simulation of the partition's RTL in the top's netlist,
+# so that the RTL stays readable by Icarus
+step reset-xsim-rtl make reset-xsim-rtl CHECKS_TOP=build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/ci CHECKS_BUILD=build/ci/checks
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [[ $failed == 0 ]]

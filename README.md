@@ -205,8 +205,8 @@ The test command, which CI runs, is
 It checks that the committed cases equal the model's, runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench,coverage` on the partition, runs the partition bench at LANES 2 and 3, takes the partition through global
 placement with its constraint checks, checks the floorplan and scan settings and the tie nets' fanout (and that the check fails
-on a wrong setting and on an overloaded or port-bound tie net), synthesizes the top, and runs `signoff run --early` on both
-levels. It ends with a line `N passed, M failed`.
+on a wrong setting and on an overloaded or port-bound tie net), synthesizes the top, runs `signoff run --early` on both
+levels, and runs the four-state reset simulation of the partition's RTL inside the top's netlist (`make reset-xsim-rtl`). It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds both levels to GDS, runs the whole `signoff run` on the partition and then on the top, and runs the
 project's own checks on the final databases: flat timing (`make flat-timing`), scan shift (`make scan-shift-part
