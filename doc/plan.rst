@@ -1820,24 +1820,27 @@ area recovery would come from these places:
 Release 1.1
 ~~~~~~~~~~~
 
-The same script on the release 1.1 trial build (run record "Release 1.1
-trial build", section Partition): the partition routed on the release
-1.1 outline after the post-route repair's buffer sizing (commit 3153c9b),
-and the top of that trial, built on the partition's views from before
-that repair. The columns after the first are release 1.1's. The release
-1.1 build replaces these figures when it is made. The block comes to
+The same script on the tenth clean-checkout build (commit 8fe5cf2, the
+first of the release 1.1 design; run record "Clean-checkout sign-off:
+tenth build") against the release 1.0.1 build (ninth clean-checkout
+build, commit 6549f3b; its unit figures differ from the table above, of
+the third build, by a few cells a unit). The columns after the second
+are the tenth build's. A later fix to ``peak_out``'s source for Icarus
+changes the synthesized netlist, so the release 1.1 build's figures
+will differ; they replace these when it is made. The block comes to
 28,133 + 4 x 41,049 = 192,329 placed cells and 3,196,790 um2 of standard
-cells, against 228,035 and 3,431,139 um2 in the table above, with 7,666
-tie cells instead of 23,775.
+cells, against 29,978 + 4 x 49,641 = 228,542 and 3,434,040 um2 in
+release 1.0.1, with 7,666 tie cells instead of 23,775. The release 1.1
+trial build had given the same counts.
 
-.. list-table:: Partition ``hough_part``, release 1.0 and 1.1
+.. list-table:: Partition ``hough_part``, release 1.0.1 and the tenth build
    :header-rows: 1
    :widths: 34 11 11 13 11 10 10
 
    * - Unit
-     - 1.0 cells
-     - 1.1 cells
-     - 1.1 area (um2)
+     - 1.0.1 cells
+     - tenth build cells
+     - tenth build area (um2)
      - Registers
      - Tie cells
      - Flow buffers
@@ -1940,82 +1943,82 @@ tie cells instead of 23,775.
      - 
      - 
    * - ``hough_part``'s own logic, tie cells and antenna diodes
-     - 103
+     - 216
      - 175
      - 1,304
      - 5
      - 1
      - 
    * - total
-     - 49,528
+     - 49,641
      - 41,049
      - 674,309
      - 4,411
      - 1,524
      - 
 
-.. list-table:: Top ``ebsd_hough``, own logic, release 1.0 and 1.1
+.. list-table:: Top ``ebsd_hough``, own logic, release 1.0.1 and the tenth build
    :header-rows: 1
    :widths: 34 11 11 13 11 10 10
 
    * - Unit
-     - 1.0 cells
-     - 1.1 cells
-     - 1.1 area (um2)
+     - 1.0.1 cells
+     - tenth build cells
+     - tenth build area (um2)
      - Registers
      - Tie cells
      - Flow buffers
    * - ``u_sorter``
-     - 16,891
+     - 17,025
      - 16,127
      - 256,384
      - 2,118
      - 933
      - 2,675
    * - ``u_regs``
-     - 1,921
+     - 1,873
      - 1,860
      - 35,921
      - 355
      - 0
      - 262
    * - ``u_pixel_fifo``
-     - 1,348
+     - 1,337
      - 1,241
      - 22,188
      - 202
      - 88
      - 179
    * - ``u_compactor``
-     - 1,219
+     - 1,211
      - 1,142
      - 17,799
      - 151
      - 69
      - 170
    * - ``u_sobel``
-     - 1,182
+     - 1,183
      - 1,102
      - 19,690
      - 181
      - 84
      - 104
    * - ``u_band_out``
-     - 1,016
+     - 991
      - 891
      - 14,203
      - 132
      - 65
      - 100
    * - ``u_peak_return``
-     - 874
+     - 906
      - 643
      - 25,893
      - 368
      - 147
      - 128
    * - ``u_broadcast``
-     - 858
+     - 841
      - 741
      - 20,499
      - 250
@@ -2029,56 +2032,56 @@ tie cells instead of 23,775.
      - 19
      - 52
    * - ``u_reg_bridge``
-     - 559
+     - 547
      - 485
      - 10,202
      - 108
      - 44
      - 88
    * - ``u_pix_in``
-     - 304
+     - 310
      - 290
      - 5,481
      - 51
      - 8
      - 26
    * - ``u_line_buffer``, without its SRAM
-     - 210
+     - 207
      - 88
      - 1,869
      - 16
      - 26
      - 46
    * - reset synchronizers and the sorter's clock gate
-     - 19
+     - 18
      - 16
      - 405
      - 5
      - 1
-     - 
+     - 2
    * - clock tree
-     - 992
+     - 994
      - 1,057
      - 44,192
      - 
      - 
      - 
    * - hold, repair and port buffers outside units
-     - 949
+     - 943
      - 956
      - 10,168
      - 
      - 
      - 
    * - ``ebsd_hough``'s own logic, tie cells and antenna diodes
-     - 737
+     - 748
      - 680
      - 3,760
      - 0
      - 8
      - 
    * - total
-     - 29,923
+     - 29,978
      - 28,133
      - 499,553
      - 4,003
@@ -2807,7 +2810,15 @@ at most 40 um. With the saving of the 2-cycle trial and its gates
 The release 1.1 RTL froze at commit 1b23395, once the 14 partition gates
 had passed the benches, ``make lanes``, sign-off's function checks and the
 clock-tree trial, and the top's FIFO gates had been withdrawn (section
-Storage behind clock gates). The outline of release 1.1 was set from the
+Storage behind clock gates). One change followed the freeze: in the
+tenth clean-checkout build, the project's four-state reset simulation of
+the partition's RTL (``make reset-xsim-rtl``) could not compile
+``peak_out``, since Icarus does not index the entries, each written by a
+process of its own, with a variable inside a process. The read now goes
+through a continuous assignment (commit de50585), with the same function
+(the design's bench passes with the same cycle counts), and CI runs that
+simulation. The synthesized netlist differs, so the release 1.1 build is
+of that commit or a later one. The outline of release 1.1 was set from the
 routed partition of the trial build instead (run record "Release 1.1 trial build"), since placement
 lacks the clock tree and hold cells. On the release 1.0 outline that
 partition held 672,620 um2 of standard cells, 50.7% with the banks. The

@@ -355,6 +355,28 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 674,309
      - `release-1.1-trial`_
+   * - 31
+     - hough_part
+     - 8fe5cf2
+     - tenth clean-checkout build, routed; release run (from b13b49e, its figures recorded) SIGNOFF PASS, 30 checks
+     - +0.033
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 674,309
+     - `clean-checkout-tenth`_
+   * - 32
+     - ebsd_hough
+     - 8fe5cf2
+     - tenth clean-checkout build, routed; release run (from ad8c343) SIGNOFF PASS, 31 checks; make signoff failed on make reset-xsim-rtl (Icarus could not compile peak_out)
+     - +0.455
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 499,553
+     - `clean-checkout-tenth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -380,3 +402,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-eighth: clean-checkout-eighth.rst
 .. _release-1.1-trial: release-1.1-trial.rst
 .. _clean-checkout-ninth: clean-checkout-ninth.rst
+.. _clean-checkout-tenth: clean-checkout-tenth.rst

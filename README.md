@@ -25,7 +25,7 @@ flat timing, insertion delay and skew, clock trunk layers, width and double spac
 through all 19 chains, the four-state reset simulation, utilization, hold share and channels. The release runs (`signoff run
 --release`, the locked limits compared) gave **SIGNOFF PASS** for `hough_part` (30 checks) and `ebsd_hough` (31) on that
 build's layout, and `make handoff` wrote the views from it. Release 1.0 (commit 6dd6767) stays buildable. The commits after
-6549f3b carry release 1.1's RTL and flow, which no clean-checkout build has signed off yet (section Release 1.1 (not yet made)).
+6549f3b carry release 1.1's RTL and flow, which no clean-checkout build has yet passed `make signoff` on (section Release 1.1 (not yet made)).
 
 One row stands in `signoff/pending`: `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
 partition's wire behind a partition pin, so `make antenna-strict` stands in for it. It runs a stricter copy of the kit's
@@ -154,8 +154,8 @@ Open, with the best figure and its cause:
 
 Release 1.1 recovers area toward the specification's cell estimate, without removing a function or relaxing a target,
 and shrinks the outline to the cells (plan, section Area recovery). Its RTL, constraints and flow follow the release 1.0.1
-commit on this history; no clean-checkout build of them has been made yet, so every figure in the sections above is
-release 1.0.1's. `make signoff` from a clean checkout of a commit after 6549f3b builds release 1.1's design, not 1.0.1's.
+commit on this history. No clean-checkout build of them has yet passed `make signoff`, so every figure in the sections
+above is release 1.0.1's. `make signoff` from a clean checkout of a commit after 6549f3b builds release 1.1's design, not 1.0.1's.
 
 Changes, with the plan's numbers:
 
@@ -170,27 +170,35 @@ Changes, with the plan's numbers:
 6. Repair margins and fanout: not taken, since the trial at the present margins already needed the post-route repair;
    the fanout limit stays the Liberty's 8. The post-route repair now sizes its buffers for the routed wire.
 
-The RTL froze at commit 1b23395. The outline is set from the routed trial partition: partition 1,580.32 x 1,581.10 um
-(2.499 mm2, 52.0% routed), top 4,869.12 x 3,414.70 um with the notch at 40.0% x 45.1% (13.63 mm2 against 13.95), channels
-39.68 um. The utilization check accepts 51% to 53% on the routed partition. The release's goals for placed cells and die
-area are in `signoff/hough_part.toml` and `signoff/ebsd_hough.toml`.
+The RTL froze at commit 1b23395; one fix followed (commit de50585, below). The outline is set from the routed trial
+partition: partition 1,580.32 x 1,581.10 um (2.499 mm2, 52.0% routed), top 4,869.12 x 3,414.70 um with the notch at 40.0% x
+45.1% (13.63 mm2 against 13.95), channels 39.68 um. The utilization check accepts 51% to 53% on the routed partition. The
+release's goals for placed cells and die area are in `signoff/hough_part.toml` and `signoff/ebsd_hough.toml`.
 
-Trial build on the new outline (run record "Release 1.1 trial build"), not a release figure:
+The tenth clean-checkout build, of commit 8fe5cf2 (run record "Clean-checkout sign-off: tenth build"), is the first of this
+design. Its levels passed sign-off, and its release runs passed with its figures recorded in `runs/signoff.csv` (commits
+b13b49e and ad8c343), but its `make signoff` failed on one own check: Icarus could not compile `peak_out`'s RTL for the
+four-state reset simulation of the partition's RTL (`make reset-xsim-rtl`). Commit de50585 fixes the source, with the same
+function; its netlist differs, so release 1.1 needs a clean-checkout build of that commit or a later one. CI runs that
+simulation since commit adb256a. Figures of the tenth build, not a release's:
 
-| Figure | Release 1.0.1 | Release 1.1 trial |
+| Figure | Release 1.0.1 | Tenth build (8fe5cf2) |
 |---|---|---|
 | Placed cells, partition / top / block | 49,641 / 29,978 / 228,542 | 41,049 / 28,133 / 192,329 |
 | Tie cells, partition / top | 5,059 / 3,539 | 1,524 / 1,570 |
 | Standard cell area, partition / top | 731,123 / 509,547 um2 | 674,309 / 499,553 um2 |
+| Die area, partition / top (L) | 2.560 / 13.95 mm2 | 2.499 / 13.63 mm2 |
+| `signoff run --release`, partition / top | SIGNOFF PASS, 30 / 31 | SIGNOFF PASS, 30 / 31 |
+| Partition setup func / shift, hold | +0.049 / +4.709, +0.055 ns | +0.033 / +5.349, +0.060 ns |
+| Top setup func / shift, hold | +0.190 / +2.744, +0.069 ns | +0.455 / +2.135, +0.057 ns |
 | Flat slow setup, hold, insertion, skew | +0.049, +0.250, 3.807, 0.560 ns | +0.033, +0.195, 3.797, 0.522 ns |
-| Flat fast setup, hold, skew | +3.135, +0.055, 0.346 ns | +3.315, +0.057, 0.295 ns |
+| Flat fast setup, hold, insertion, skew | +3.135, +0.055, 1.811, 0.346 ns | +3.315, +0.057, 1.769, 0.295 ns |
 | Power at the workload, partition / block | 48.53 / 215.70 mW | 45.18 / 203.43 mW |
-| Partition sign-off electrical, setup, hold | pass, +0.049, +0.055 ns | pass, +0.033, +0.060 ns (`--only electrical,slack,clocks`) |
+| Hold-buffer share, partition / top | 3.09% / 2.48% | 5.29% / 2.76% |
+| `make signoff` from a clean checkout | passed, 329 min | @@MS@@ |
 
-Open for release 1.1: the clean-checkout `make signoff` of its release commit with both release runs, `make handoff`, the
-end-of-life timing and hand-off reports, and the release record with its before-and-after table. The trial's whole
-sign-off run of the top was ended by the machine's out-of-memory killer after 24 checks had passed, and the partition's
-release run on the repaired trial partition was stopped to keep memory for the release 1.0.1 build.
+Open for release 1.1: the clean-checkout `make signoff` of a commit with the fix, its release runs (after its figures are
+recorded), `make handoff`, the end-of-life timing and hand-off reports, and the release record.
 
 A weakness of the flow stands: in the post-route repair, OpenROAD's setup repair crashes (signal 11 in the global
 router's callbacks) when `repair_design` has changed no net before it. A level that meets this stops its build with the
