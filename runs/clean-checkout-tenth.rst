@@ -9,19 +9,20 @@ behind 14 clock gates, the outline for 52% routed utilization and the
 post-route repair's buffer sizing. No commit was pulled and no stage was
 run by hand.
 
-Verdict: @@VERDICT@@. Both levels passed sign-off: SIGNOFF PASS for
-``hough_part`` with @@PARTN@@ checks, the kit's extra DRC rules included,
-and for ``ebsd_hough`` with @@TOPN@@. Every own check passed except one:
+Verdict: ``make signoff: 345 min, failed``. Both levels passed sign-off: SIGNOFF PASS for
+``hough_part`` with 28 checks, the kit's extra DRC rules included,
+and for ``ebsd_hough`` with 29. Every own check passed except one:
 the four-state reset simulation of the partition's RTL
 (``make reset-xsim-rtl``) could not be compiled by Icarus, so
-``make signoff`` failed. That is a miss of this build, and it is why
+``make signoff`` failed. Its log names no other error. That is a miss of this build, and it is why
 release 1.1 is not made from it. The fix (commit de50585) changes the
 synthesized netlist, so the release build has to be of it or a later
 commit.
 
-The layout is the release 1.1 trial's: placed cells, cell area and the
-post-route repairs of both levels equal those of the trial build (run
-record "Release 1.1 trial build").
+Where the two can be compared, the build repeats the release 1.1 trial:
+placed cells, cell area and the post-route repairs of both levels equal
+those of the trial build (run record "Release 1.1 trial build"). The
+files were not compared byte for byte.
 
 Stage times
 -----------
@@ -51,8 +52,8 @@ Stage times
      - 258 s and 165 s
      - 447 s
    * - ``signoff run --record``
-     - @@PARTSIGN@@
-     - @@TOPSIGN@@
+     - SIGNOFF PASS, 28 passed, with the kit's extra DRC rules (-j 8, 22:13 to 01:36 UTC)
+     - SIGNOFF PASS, 29 passed (01:36 to 02:40 UTC)
 
 The partition's post-route check found one setup miss at the slow corner
 in func mode (-0.034 ns) and the fanout split of the trial. The repair
@@ -134,7 +135,7 @@ on each level's routed database (-j 4) and committed: b13b49e for the
 partition and ad8c343 for the top. These commits change
 ``runs/signoff.csv`` alone, so the build is one of ad8c343 in every flow
 input. ``make signoff`` rewrites the same file at the end of each level's
-run; @@CSV@@
+run; its partition rows came out the same as those of b13b49e. The top's rows were too, so the file that ``make signoff`` wrote equals that of ad8c343.
 
 The release runs were made from a clone beside the repository, so that
 the lock was compared, on this build's routed levels, with ``-j 4``:
@@ -265,7 +266,25 @@ After the build
   be built again.
 * CI runs ``make reset-xsim-rtl`` after the top's synthesis (commit
   adb256a, 10 s). On the RTL of 8fe5cf2 the step fails with the 24
-  errors above; on de50585 it passes.
+  errors above; on de50585 it passes. A local ``.ci/run`` with an empty
+  HOME passed on 119c8d3 (12 passed, 0 failed, 1,034 s).
+* An eleventh clean-checkout build, of adb256a, started at 00:20 UTC
+  beside this one, niced. By 02:45 its partition was routed: the
+  post-route check found one hold miss (-0.004 ns), repaired with 14
+  cells, and the flow then read setup +0.05 ns and hold +0.05 ns. It
+  had 40,927 placed cells (672,275 um2, utilization 51.9%). These are
+  the flow's figures, not sign-off's. The build did not finish, and it
+  does not count as a clean-checkout build.
+
+Partition DRC
+-------------
+
+The kit's extra rules ran in six passes, several at a time, each
+single-threaded. The fourth took 11,372 s (190 minutes), within the 360
+minutes that ``patience = 2`` gives; the whole check took 12,193 s. The
+main deck and every pass found no violation that sign-off counts::
+
+    PASS  drc          3 of 3 items passed, 12193 s
 
 Pictures
 --------

@@ -369,7 +369,7 @@ Overflow is global routing's; DRC is the detailed router's count.
    * - 32
      - ebsd_hough
      - 8fe5cf2
-     - tenth clean-checkout build, routed; release run (from ad8c343) SIGNOFF PASS, 31 checks; make signoff failed on make reset-xsim-rtl (Icarus could not compile peak_out)
+     - tenth clean-checkout build, routed; make signoff 345 min: SIGNOFF PASS 28 / 29 at the two levels, failed on make reset-xsim-rtl alone (Icarus could not compile peak_out); release run (from ad8c343) SIGNOFF PASS, 31 checks
      - +0.455
      - 0
      - +0.057

@@ -195,7 +195,7 @@ simulation since commit adb256a. Figures of the tenth build, not a release's:
 | Flat fast setup, hold, insertion, skew | +3.135, +0.055, 1.811, 0.346 ns | +3.315, +0.057, 1.769, 0.295 ns |
 | Power at the workload, partition / block | 48.53 / 215.70 mW | 45.18 / 203.43 mW |
 | Hold-buffer share, partition / top | 3.09% / 2.48% | 5.29% / 2.76% |
-| `make signoff` from a clean checkout | passed, 329 min | @@MS@@ |
+| `make signoff` from a clean checkout | passed, 329 min | failed on `make reset-xsim-rtl` alone, 345 min; SIGNOFF PASS 28 / 29 |
 
 Open for release 1.1: the clean-checkout `make signoff` of a commit with the fix, its release runs (after its figures are
 recorded), `make handoff`, the end-of-life timing and hand-off reports, and the release record.
