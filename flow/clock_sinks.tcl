@@ -1,8 +1,13 @@
-# registers far out on inner tree nets
-# The tree builder left a register 500 um from its driver on an inner net
-# among tree buffers, whose clock slew then read 166 ps at the typical
-# corner against 150. A register on an inner net more than 150 um from its
-# driver joins the nearest leaf net with room under the fanout limit.
+# registers on inner tree nets
+# The tree builder leaves a few registers on inner nets among tree buffers.
+# Such a net is not a trunk net (flow/clock_trunk.tcl), so it is routed like
+# a signal. One 740 um inner net behind the sweep gate put 0.4 ns into its
+# leaf buffers and the block's flat skew at 0.718 ns against 0.7, and a
+# register 500 um out on an inner net once read 166 ps of clock slew at
+# typical against 150. Every register on an inner net therefore joins the
+# nearest leaf net of the same clock, the tree's own or a clock gate's, that
+# has room under the fanout limit, or stays where it is when none has. The
+# walk passes through clock gates, so the trees behind them are included.
 # Dummy loads (tree buffers with nothing on their output) are ignored.
 set block [ord::get_db_block]
 proc tree_buffer {inst} {
@@ -13,40 +18,50 @@ proc tree_buffer {inst} {
   expr {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1}
 }
 set leaf_nets {}
+set gated_leaf_nets [dict create]
 set inner_sinks {}
-set nets [list [[$block findBTerm clk] getNet]]
+set nets [list [list [[$block findBTerm clk] getNet] clk]]
 while {[llength $nets]} {
-  set nets [lassign $nets net]
+  set nets [lassign $nets entry]
+  lassign $entry net root
   set buffers 0
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
     if {[tree_buffer $inst]} {
       incr buffers
-      lappend nets [[$inst findITerm X] getNet]
-    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lappend nets [list [[$inst findITerm X] getNet] $root]
+    } elseif {[string match sg13g2_slgcp_* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        lappend nets [list $gated [$inst getName]]
+      }
+    } elseif {[string match sg13g2_sdf* $master]} {
       lappend sinks $iterm
     }
   }
   if {$buffers == 0 && [llength $sinks]} {
-    lappend leaf_nets $net
+    dict lappend gated_leaf_nets $root $net
+    if {$root eq "clk"} {
+      lappend leaf_nets $net
+    }
   } elseif {$buffers > 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
     foreach iterm $sinks {
-      lassign [[$iterm getInst] getLocation] x y
-      if {[ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]] > 150.0} {
-        lappend inner_sinks $iterm
-      }
+      lappend inner_sinks [list $iterm $root]
     }
   }
 }
-foreach iterm $inner_sinks {
+foreach entry $inner_sinks {
+  lassign $entry iterm root
   lassign [[$iterm getInst] getLocation] x y
   set best ""
-  foreach net $leaf_nets {
+  set candidates {}
+  if {[dict exists $gated_leaf_nets $root]} {
+    set candidates [dict get $gated_leaf_nets $root]
+  }
+  foreach net $candidates {
     if {[llength [$net getITerms]] > 8} continue
     lassign [[[$net getFirstOutput] getInst] getLocation] bx by
     set distance [expr {abs($x - $bx) + abs($y - $by)}]
@@ -56,7 +71,8 @@ foreach iterm $inner_sinks {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 43 "no leaf net has room for [[$iterm getInst] getName]"
+    utl::warn FLW 43 "no leaf net of $root has room for [[$iterm getInst] getName], which stays on [[$iterm getNet] getName]"
+    continue
   }
   set from [[$iterm getNet] getName]
   $iterm disconnect
