@@ -11,19 +11,40 @@ times, and the block holds 17 SRAMs. The background-flattening block of
 the chip fills the north-east notch of the outline and feeds the pixel
 stream across the vertical edge of the notch.
 
-The block is signed off: the release runs of both levels gave SIGNOFF
-PASS on the layout of the run "Clean-checkout sign-off: sixth build"
-(run "Release 1.0"), and every check of the project's own passed on
-that build. What is seen at the ports and registers is
-specified in Interface, and the structure in Plan. Each figure below names
-the run that produced it.
+These notes describe release 1.1, which is not yet signed off. The
+signed-off release is 1.0.1, whose outline, pins and views are those of
+the integration notes at its commit 6549f3b. Most
+figures below are of the twelfth clean-checkout build, of commit 0d4ad7b,
+which holds the final RTL of release 1.1, and each names the run that
+produced it. The run "Clean-checkout sign-off: twelfth build" also
+describes the release runs made on that build, in which both levels gave
+SIGNOFF PASS (30 checks passed for the partition and 31 for the top).
+``make signoff`` on that build fails two checks of the project's own.
+Flat timing at slow gives a ``clk`` skew of 0.718 ns against the
+specification's limit of 0.7 ns, and the strict antenna deck finds one
+net over its ratio (section Open items and estimates). The four-state
+reset simulations, utilization, hold share, channels, scan shift, clock
+trunk and trunk spacing checks passed. The skew comes from the
+partition's clock tree. The tree builder left a register on a 740 um
+inner clock net behind the partition's sweep gate, so that net lost the
+trunk rule and the stage into its leaf buffers took 0.4 ns instead of about 0.15 ns. The flow was fixed
+after the build (commit 23240cb), so that every register on an inner
+clock net joins a leaf net of its own clock, in the trees behind clock
+gates as well. The next clean-checkout build is to confirm the fix, and
+its figures will replace those below. The strict antenna miss is not
+fixed yet. What is seen
+at the ports and registers is specified in Interface, and the structure
+in Plan.
 
 Outline
 -------
 
-The outline was fixed at RTL freeze (Plan, section RTL freeze and
-outline). Coordinates are in um from the lower left corner of the
-bounding box.
+The outline of release 1.1 was set at its RTL freeze from the routed
+trial partition (Plan, section Area recovery, Outline), and is smaller
+than that of release 1.0. Coordinates are in um from the lower left
+corner of the bounding box. They are the die area and the notch's
+blockage of the routed top in the run "Clean-checkout sign-off: twelfth
+build".
 
 .. list-table::
    :header-rows: 1
@@ -34,57 +55,62 @@ bounding box.
      - Length
      - Faces
    * - south
-     - (0, 0) to (4,928.64, 0)
-     - 4,928.64
+     - (0, 0) to (4,869.12, 0)
+     - 4,869.12
      - chip
    * - east
-     - (4,928.64, 0) to (4,928.64, 1,898.92)
-     - 1,898.92
+     - (4,869.12, 0) to (4,869.12, 1,876.24)
+     - 1,876.24
      - chip
    * - notch floor
-     - (4,928.64, 1,898.92) to (2,957.76, 1,898.92)
-     - 1,970.88
+     - (4,869.12, 1,876.24) to (2,921.28, 1,876.24)
+     - 1,947.84
      - background-flattening block
    * - notch vertical edge
-     - (2,957.76, 1,898.92) to (2,957.76, 3,452.5)
-     - 1,553.58
+     - (2,921.28, 1,876.24) to (2,921.28, 3,414.70)
+     - 1,538.46
      - background-flattening block, whose output pins face the pixel pins
    * - north
-     - (2,957.76, 3,452.5) to (0, 3,452.5)
-     - 2,957.76
+     - (2,921.28, 3,414.70) to (0, 3,414.70)
+     - 2,921.28
      - chip
    * - west
-     - (0, 3,452.5) to (0, 0)
-     - 3,452.5
+     - (0, 3,414.70) to (0, 0)
+     - 3,414.70
      - chip
 
-The bounding box is 4,928.64 x 3,452.5 um. The notch takes 40.0% of its
-width and 45.0% of its height, which leaves 13.95 mm2 to the block.
+The bounding box is 4,869.12 x 3,414.70 um. The notch takes 40.0% of its
+width and 45.1% of its height, which leaves 13.63 mm2 to the block.
 Nothing of the block is placed or routed in the notch, on any layer.
 
-Three partitions stand in a row along the south edge and the fourth in the
-north-west arm above them. A corridor 200 um tall between the row and the
-arm carries the clock trunk and the streams to and from the partitions.
-The front end and its line buffer sit in the arm against the vertical edge
-of the notch, and the sorter, band output and register bridge at the west
-end of the corridor (Plan, section Floorplan).
+Three partitions (1,580.32 x 1,581.10 um each) stand in a row along the
+south edge, with plain channels of 39.68 um between them, and the fourth
+in the north-west arm above them. A corridor 200 um tall between the row
+and the arm carries the clock trunk and the streams to and from the
+partitions. The front end and its line buffer sit in the arm against the
+vertical edge of the notch, and the sorter, band output and register
+bridge at the west end of the corridor (Plan, section Floorplan).
 
 Pins
 ----
 
-The pixel pins stand on the vertical edge of the notch, from 60 um above
-the notch floor at a 4.2 um pitch. All other pins are on the west edge,
-from 20 um above the top of the south row of partitions, and lie at the
-west end of the corridor. From south to north they are the test ports,
-the band stream, the clocks and resets at a wider pitch, and the register
-port. No pin lies on the south, east or north edge or on the notch floor.
+The pixel pins stand on the vertical edge of the notch at a 4.2 um
+pitch, the first 59.96 um above the notch floor. All other pins are on
+the west edge at a 0.84 um pitch, the first 19.94 um above the top of the
+south row of partitions, and lie at the west end of the corridor. From
+south to north they are the test ports, the band stream, the clocks and
+resets at a 4.2 um pitch, and the register port. The two offsets are set
+as 60 and 20 um and moved to the nearest routing track. Every signal pin
+is on Metal3. No pin lies on the south, east or north edge or on the
+notch floor.
 
 The tables below are written by ``scripts/pin_table.py``, which reads the
 pins from a database, and are kept in ``doc/pin_table.inc``. They were
 read from the routed database (``6_final.odb``) of the run
-"Clean-checkout sign-off: fifth build", and the routed database of the
-ninth build (release 1.0.1) gives the same file byte for byte. The pins are placed
-by ``flow/ebsd_hough/pins.tcl`` before global placement and do not move
+"Clean-checkout sign-off: twelfth build", and the file is the same, byte
+for byte, as that read from the routed database of the run
+"Clean-checkout sign-off: tenth build". The pins are placed by
+``flow/ebsd_hough/pins.tcl`` before global placement and do not move
 after it, and the placed database (``3_place.odb``) of the same build
 gives the same tables. They are written again with::
 
@@ -108,16 +134,16 @@ Clocks
      - Run
    * - ``clk``
      - 8.5 ns (117.6 MHz)
-     - 3.907 ns
-     - 1.849 ns
-     - 0.610 / 0.367 ns
-     - "Clean-checkout sign-off: sixth build"
+     - 3.991 ns
+     - 1.881 ns
+     - 0.718 ns (above the 0.7 ns limit) / 0.408 ns
+     - "Clean-checkout sign-off: twelfth build"
    * - ``reg_clk``
      - 33.333 ns (30 MHz)
-     - 0.759 ns
-     - 0.328 ns
-     - 0.037 / 0.017 ns
-     - "Clean-checkout sign-off: sixth build"
+     - 0.702 ns
+     - 0.300 ns
+     - 0.045 / 0.021 ns
+     - "Clean-checkout sign-off: twelfth build"
 
 Insertion delay is the latest clock arrival, counted from the clock pin of
 the block, at any register or SRAM clock pin of the hierarchy. Skew is the
@@ -126,24 +152,30 @@ flat-timing``) on the extracted netlists of the top and the four
 partitions, with propagated clocks, the end-of-life derates and the
 capacitance of sign-off's RC corners (1.12 at slow, 0.88 at fast). The
 specification's limits are 5.1 ns of insertion delay and
-0.7 ns of skew.
+0.7 ns of skew. The ``clk`` skew at slow in the twelfth build runs from
+3.273 ns at ``u_sobel/sum_previous[0]`` to 3.991 ns at
+``u_part2/u_conv_engine/sweep_address[21]``, and its cause and fix are
+given at the head of these notes.
 
 The ``clk`` trunk runs from the west edge along the corridor to the clock
 pin of each partition, and each partition builds a tree from its pin. The
-timing views of the partition give 1.40 to 1.72 ns from that pin to its
-registers at slow, 0.92 to 1.15 ns at typical and 0.66 to 0.84 ns at fast
-(run "Partition: second route and first whole sign-off"). ``reg_clk`` has
-a small tree at the west end only.
+timing views of the partition give 1.37 to 1.86 ns from that pin to its
+registers at slow, 0.89 to 1.26 ns at typical and 0.64 to 0.91 ns at fast,
+without derate, over rising and falling edges (the notes at the head of
+the partition's Liberty models, written by ``make handoff`` in the run
+"Clean-checkout sign-off: twelfth build"). ``reg_clk`` has a small tree at
+the west end only.
 
 The port budgets count from the mean clock arrival at the registers of the
 top, not from the clock pin (section Port timing). The chip's tree must
 therefore clock the registers that drive and receive the ports of the block
 at that mean arrival, treating each clock pin of the block as a sink with
 that internal delay. Over the port registers of the top the mean ``clk``
-arrival is 3.270 ns at slow, 2.114 ns at typical and 1.475 ns at fast, and
-the mean ``reg_clk`` arrival 0.681, 0.434 and 0.294 ns (sign-off's port
-skew check in the run "Release 1.0"). The two clocks need no relation between their trees, because the
-block synchronizes each crossing between them.
+arrival is 3.195 ns at slow, 2.076 ns at typical and 1.456 ns at fast, and
+the mean ``reg_clk`` arrival 0.625, 0.400 and 0.270 ns (sign-off's port
+skew check in the release run of the top, run "Clean-checkout sign-off:
+twelfth build"). The two clocks need no relation between their trees,
+because the block synchronizes each crossing between them.
 
 Port timing
 -----------
@@ -213,10 +245,11 @@ output more heavily. These values are those of the SDC
 run at 40 ns, and the stream and register ports keep their delays in ns.
 
 The thinnest port path is the ``band_tready`` input into ``u_regs``, with
-+0.345 ns of setup at slow (run "Release 1.0"). The post-route repair puts
-a delay cell on any ``clk`` output port of the top with less than 0.2 ns
-of hold, and flat hold over the whole block is then +0.056 ns at fast
-(run "Clean-checkout sign-off: sixth build").
++0.587 ns of setup at slow (release run of the top, run "Clean-checkout
+sign-off: twelfth build"). The post-route repair puts a delay cell on any
+``clk`` output port of the top with less than 0.2 ns of hold, and flat
+hold over the whole block is then +0.062 ns at fast (run "Clean-checkout
+sign-off: twelfth build").
 
 Resets and start-up
 -------------------
@@ -272,14 +305,14 @@ and results leave in the order of the patterns.
      - Run
    * - recorded patterns, 51.2% of masked pixels voting
      - 39,564
-     - bench run ``workload`` in the run "Bench: first run on the
-       complete RTL", and sign-off's goal in the run "Release 1.0"
+     - bench run ``workload`` and sign-off's goal in the release run of
+       the top, run "Clean-checkout sign-off: twelfth build"
    * - every masked pixel voting
      - 57,363
-     - bench run ``allvote`` (RTL of commit 96a3609)
+     - bench run ``allvote`` in the same run
    * - voting pixels spaced so that no group fills
      - 19,924
-     - bench run ``strided`` (RTL of commit 96a3609)
+     - bench run ``strided`` in the same run
 
 The specification's limit is 60,000 cycles per pattern on the recorded
 patterns, about 1,960 patterns per second. The measured 39,564 cycles give
@@ -334,20 +367,21 @@ to the pins of the block is not included and adds to these figures.
      - VSS
      - Run
    * - partition
-     - 1.10 mV, 0.092%
-     - 1.29 mV, 0.107%
-     - "Release 1.0"
+     - 1.19 mV, 0.099%
+     - 0.94 mV, 0.078%
+     - release run of the partition, "Clean-checkout sign-off: twelfth
+       build"
    * - top
-     - 1.29 mV, 0.107%
-     - 1.78 mV, 0.148%
-     - as above
+     - 1.60 mV, 0.134%
+     - 1.39 mV, 0.116%
+     - release run of the top, as above
    * - both levels added
-     - 0.198%
-     - 0.222%
+     - 0.233%
+     - 0.194%
      - as above
 
-In the same run, sign-off gives 215.7 mW for the top at the workload,
-with each partition counted at the 48.5 mW of its own run.
+In the same runs, sign-off gives 199.5 mW for the top at the workload,
+with each partition counted at the 44.4 mW of its own run.
 
 Routing over the block
 ----------------------
@@ -393,11 +427,13 @@ chain ends on the first stage of a synchronizer.
      - the ``reg_clk`` side of the register bridge
      - 73
 
-The lengths are those of the run "Clean-checkout sign-off: sixth build",
-whose chain list with the scan pins is in ``runs/handoff-reports.rst``.
-The chains are stitched on the placed flip-flops in each build. ``make
+The lengths are those of the run "Clean-checkout sign-off: twelfth build".
+The chains are stitched on the placed flip-flops in each build, and ``make
 scan-shift-part scan-shift-top`` shifted through all 19 on the final
-netlists of that run.
+netlists of that run. The chain list with the scan pins in Hand-off
+reports: power, IR drop, clock trunk and scan chains (section Scan
+chains) is still that of release 1.0.1 (run "Clean-checkout sign-off:
+ninth build"), whose partition chains hold 1,098 or 1,099 flip-flops.
 
 The test sequence is:
 
@@ -460,38 +496,61 @@ The following were not checked, or rest on an estimate:
 * SRAM fast corner. The kit's SRAMs have a fast view at 1.32 V and -55 C
   only, which the flow, sign-off and flat timing pair with the cells'
   fast_1p32V_m40C corner. Hold at fast on paths through an SRAM is
-  therefore not checked with the SRAMs at -40 C.
+  therefore not checked with the SRAMs at -40 C. The thinnest of these
+  paths is also the thinnest hold of the block, +0.062 ns into the SRAM
+  of accumulator bank 0 of ``u_part0`` in flat timing at fast (run
+  "Clean-checkout sign-off: twelfth build").
 * DRC of the top. It runs with the main rules of the kit only,
   because sign-off's release leaves the extra rules out above 10,000
   cells, and takes the partitions and the line buffer as black boxes. The
   partition passes DRC with the extra rules in the run "Clean-checkout
-  sign-off: sixth build".
+  sign-off: twelfth build", as in the tenth and ninth builds.
 * Antennas across the partition edge (``antenna_hierarchy`` in
   ``signoff/pending``, a fault of the tool). Sign-off's antenna check reads
   a partition pin's gate and diffusion area from the abstract, but not the
   partition's wire below it, and credits a diode joined on any layer.
   ``make antenna-strict`` stands in for it on the merged GDS. In the run
-  "Clean-checkout sign-off: sixth build" it passes: no net is over its
-  ratio of 220, and the worst is 212.6 at Metal4, with 3 nets from 200 to
-  220.
+  "Clean-checkout sign-off: twelfth build" it fails. It reports 4 gates on
+  2 nets, of which one net is over its ratio of 220 and one lies from 200
+  to 220, and no net reaches the via limit. The worst metal ratio, 235.4
+  on Metal4 (rule ``Ant.b_Metal4``), is at 2 gates at (2,862.4, 1,592.2)
+  um in the top cell, inside ``u_part2`` 15.4 um below its north edge.
+  The net is the top's net into ``u_part2``'s input ``cfg_data[2]``,
+  whose pin goes straight to a hold delay cell with a small input gate,
+  and the diode beside the pin joins the net only through Metal5. It has
+  not been repaired (run record "Clean-checkout sign-off: twelfth build",
+  section Strict antenna deck). In the run "Clean-checkout sign-off:
+  tenth build" the deck passed and reported no gate.
 * Top timing. Sign-off timing of the top reads the partition's abstract
   views, and its figures are estimates. Flat timing reads the partitions'
   netlists and parasitics.
-* Clock trunk spacing. The double spacing between a clock trunk and the
-  nets routed after it is measured by ``make clock-trunk``. On the release
-  1.0 layout two segment ends in the partition are under the rule (0.216
-  um on Metal4 and 0.233 um on Metal5, against 0.42 um); the top has none
-  (run record "Clock trunk spacing").
 * Supply. Only the static IR drop was solved (section Power), and current
   density in the grid is not judged. The drop is solved at the average
   power of the workload, so a pass in which one unit alone is busy (the
   filter pass of ``conv_engine``) is not solved on its own.
-* Flow's IR estimate. The final report of the partition's flow prints a
-  worst drop of 4.24% on ``VDD`` (50.8 mV at slow). That figure uses the
-  flow's default switching activity, which gives the partition 207 mW
-  against 48.5 mW at the workload and puts about 0.25 mW on each of a few
-  buffers in ``u_conv_engine`` (0.13 uW each at the workload). Its worst
-  node lies on a Metal1 rail midway between two TopMetal1 straps, 75.6 um
-  apart, at (776.9, 827.5) in the partition; sign-off's solve at the
-  workload gives that node 0.02 mV. The project's figures are sign-off's
-  (table above).
+* Flow's IR estimate. In the run "Clean-checkout sign-off: twelfth build"
+  the final report of the partition's flow prints a worst drop of 2.85% on
+  ``VSS`` (34.2 mV) and 1.81% on ``VDD`` (21.7 mV) at slow. That solve
+  uses the flow's default switching activity, which gives the partition
+  164 mW at slow against the 44.4 mW of sign-off at the workload. The
+  worst node of this estimate was not located. On the release 1.0 layout
+  the same estimate gave 4.24% at a node on a Metal1 rail midway between
+  two TopMetal1 straps, where sign-off's solve at the workload gave
+  0.02 mV (run "Clean-checkout sign-off: sixth build"). The project's
+  figures are sign-off's (table above).
+* Scan capture. In the scan shift simulation of the run "Clean-checkout
+  sign-off: twelfth build", 44 bits of partition chain 0 read X after the
+  capture pulse. The count depends on the pattern in the chains, and was
+  35 in the run "Clean-checkout sign-off: tenth build" and 0 in release
+  1.0.1 (run "Clean-checkout sign-off: ninth build"). The check passes,
+  since it only counts the captured bits. The X bits were traced on the
+  partition netlist of the run "Clean-checkout sign-off: tenth build".
+  They are accumulator read-data registers
+  (``g_bank[*].u_acc_bank/read_data``), which load the read port of their
+  SRAM. During shift the SRAM enables come from scan
+  flip-flops, so the SRAMs read and write random addresses, and a word
+  never written with known data reads X in the kit's model. Every clock
+  gate had its test enable and latch at 1, and each gated clock followed
+  its input. A tester must mask these bits whenever ``read_1`` of a bank
+  is loaded with 1. Because the test enable holds every clock gate open
+  during capture, capture does not test the enable logic of the gates.

@@ -1820,281 +1820,283 @@ area recovery would come from these places:
 Release 1.1
 ~~~~~~~~~~~
 
-The same script on the tenth clean-checkout build (commit 8fe5cf2, the
-first of the release 1.1 design; run record "Clean-checkout sign-off:
-tenth build") against the release 1.0.1 build (ninth clean-checkout
-build, commit 6549f3b; its unit figures differ from the table above, of
-the third build, by a few cells a unit). The columns after the second
-are the tenth build's. A later fix to ``peak_out``'s source for Icarus
-changes the synthesized netlist, so the release 1.1 build's figures
-will differ; they replace these when it is made. The block comes to
-28,133 + 4 x 41,049 = 192,329 placed cells and 3,196,790 um2 of standard
+The same script on the twelfth clean-checkout build (commit 0d4ad7b, run
+record "Clean-checkout sign-off: twelfth build"), the first of the release
+1.1 design to pass sign-off with its final RTL, against the release
+1.0.1 build (ninth clean-checkout build, commit 6549f3b; its unit figures
+differ from the table above, of the third build, by a few cells a unit).
+The columns after the second are the twelfth build's. The block comes to
+27,817 + 4 x 40,927 = 191,525 placed cells and 3,181,868 um2 of standard
 cells, against 29,978 + 4 x 49,641 = 228,542 and 3,434,040 um2 in
-release 1.0.1, with 7,666 tie cells instead of 23,775. The release 1.1
-trial build had given the same counts.
+release 1.0.1, with 7,731 tie cells instead of 23,775. The tenth build,
+whose ``peak_out`` source Icarus could not compile, had 41,049 and 28,133
+placed cells (run record "Clean-checkout sign-off: tenth build"). The
+flow fix that followed the twelfth build (run record "Clean-checkout
+sign-off: twelfth build", section Flat skew) moves registers between
+clock nets and adds no cell of its own.
 
-.. list-table:: Partition ``hough_part``, release 1.0.1 and the tenth build
+.. list-table:: Partition ``hough_part``, release 1.0.1 and the twelfth build
    :header-rows: 1
    :widths: 34 11 11 13 11 10 10
 
    * - Unit
      - 1.0.1 cells
-     - tenth build cells
-     - tenth build area (um2)
+     - twelfth build cells
+     - twelfth build area (um2)
      - Registers
      - Tie cells
      - Flow buffers
    * - ``u_conv_engine``
      - 15,309
-     - 13,680
-     - 172,517
+     - 13,552
+     - 171,620
      - 785
-     - 253
-     - 1,358
+     - 247
+     - 1,236
    * - ``g_lane[0..3].u_vote_lane`` (4)
      - 10,006
-     - 9,766
-     - 118,393
+     - 9,761
+     - 118,489
      - 456
-     - 189
-     - 434
+     - 185
+     - 433
    * - ``u_nms``
      - 8,223
-     - 3,539
-     - 113,460
+     - 3,528
+     - 113,003
      - 1,481
-     - 420
-     - 654
+     - 444
+     - 619
    * - ``g_bank[0..3].u_acc_bank`` (4)
      - 5,132
-     - 4,134
-     - 71,765
+     - 4,048
+     - 70,402
      - 568
      - 355
-     - 1,083
+     - 997
    * - ``u_bank_arbiter``
      - 2,555
-     - 2,370
-     - 30,134
+     - 2,359
+     - 29,832
      - 170
      - 63
-     - 235
+     - 224
    * - ``u_grp_fifo``
      - 1,814
-     - 1,459
-     - 37,480
+     - 1,498
+     - 38,110
      - 410
-     - 110
-     - 455
+     - 113
+     - 491
    * - ``u_peak_out``
      - 1,485
-     - 1,071
-     - 23,899
+     - 1,065
+     - 23,723
      - 239
-     - 68
-     - 282
+     - 72
+     - 271
    * - ``u_theta_seq`` with ``trig_table``
      - 1,147
-     - 1,103
-     - 13,780
+     - 1,109
+     - 13,822
      - 75
-     - 23
-     - 75
+     - 28
+     - 76
    * - ``u_pass_gather``
      - 665
-     - 610
-     - 10,841
+     - 595
+     - 10,638
      - 98
-     - 41
-     - 111
+     - 35
+     - 102
    * - ``u_part_config``
      - 544
-     - 526
-     - 9,580
+     - 534
+     - 9,656
      - 96
      - 0
-     - 83
+     - 91
    * - ``u_acc_clear``
      - 156
-     - 157
-     - 2,798
+     - 161
+     - 2,865
      - 24
      - 0
-     - 16
+     - 20
    * - reset synchronizer and clock gates
      - 12
      - 12
-     - 271
+     - 261
      - 4
      - 1
      - 3
    * - clock tree
      - 1,466
-     - 1,564
-     - 59,741
+     - 1,577
+     - 59,846
      - 
      - 
      - 
    * - hold, repair and port buffers outside units
      - 911
-     - 883
-     - 8,346
+     - 906
+     - 8,448
      - 
      - 
      - 
    * - ``hough_part``'s own logic, tie cells and antenna diodes
      - 216
-     - 175
-     - 1,304
+     - 222
+     - 1,558
      - 5
-     - 1
+     - 0
      - 
    * - total
      - 49,641
-     - 41,049
-     - 674,309
+     - 40,927
+     - 672,275
      - 4,411
-     - 1,524
+     - 1,543
      - 
 
-.. list-table:: Top ``ebsd_hough``, own logic, release 1.0.1 and the tenth build
+.. list-table:: Top ``ebsd_hough``, own logic, release 1.0.1 and the twelfth build
    :header-rows: 1
    :widths: 34 11 11 13 11 10 10
 
    * - Unit
      - 1.0.1 cells
-     - tenth build cells
-     - tenth build area (um2)
+     - twelfth build cells
+     - twelfth build area (um2)
      - Registers
      - Tie cells
      - Flow buffers
    * - ``u_sorter``
      - 17,025
-     - 16,127
-     - 256,384
+     - 15,840
+     - 251,665
      - 2,118
-     - 933
-     - 2,675
+     - 944
+     - 2,377
    * - ``u_regs``
      - 1,873
-     - 1,860
-     - 35,921
+     - 1,853
+     - 35,800
      - 355
      - 0
-     - 262
+     - 255
    * - ``u_pixel_fifo``
      - 1,337
-     - 1,241
-     - 22,188
+     - 1,201
+     - 21,274
      - 202
-     - 88
-     - 179
+     - 87
+     - 140
    * - ``u_compactor``
      - 1,211
-     - 1,142
-     - 17,799
+     - 1,133
+     - 17,640
      - 151
-     - 69
-     - 170
+     - 68
+     - 162
    * - ``u_sobel``
      - 1,183
-     - 1,102
-     - 19,690
+     - 1,080
+     - 19,472
      - 181
-     - 84
-     - 104
+     - 76
+     - 90
    * - ``u_band_out``
      - 991
-     - 891
-     - 14,203
+     - 896
+     - 14,339
      - 132
-     - 65
-     - 100
+     - 63
+     - 107
    * - ``u_peak_return``
      - 906
-     - 643
-     - 25,893
+     - 636
+     - 25,877
      - 368
-     - 147
-     - 128
+     - 136
+     - 132
    * - ``u_broadcast``
      - 841
-     - 741
-     - 20,499
+     - 759
+     - 20,760
      - 250
-     - 78
-     - 108
+     - 74
+     - 130
    * - ``u_mask_threshold``
      - 844
-     - 814
-     - 10,899
+     - 827
+     - 11,068
      - 66
      - 19
-     - 52
+     - 65
    * - ``u_reg_bridge``
      - 547
-     - 485
-     - 10,202
+     - 497
+     - 10,279
      - 108
-     - 44
-     - 88
+     - 47
+     - 97
    * - ``u_pix_in``
      - 310
-     - 290
-     - 5,481
+     - 291
+     - 5,499
      - 51
-     - 8
-     - 26
+     - 7
+     - 28
    * - ``u_line_buffer``, without its SRAM
      - 207
-     - 88
-     - 1,869
+     - 104
+     - 2,077
      - 16
-     - 26
-     - 46
+     - 29
+     - 59
    * - reset synchronizers and the sorter's clock gate
      - 18
      - 16
-     - 405
+     - 403
      - 5
      - 1
      - 2
    * - clock tree
      - 994
-     - 1,057
-     - 44,192
+     - 1,023
+     - 42,615
      - 
      - 
      - 
    * - hold, repair and port buffers outside units
      - 943
-     - 956
-     - 10,168
+     - 957
+     - 10,037
      - 
      - 
      - 
    * - ``ebsd_hough``'s own logic, tie cells and antenna diodes
      - 748
-     - 680
-     - 3,760
+     - 704
+     - 3,963
      - 0
      - 8
      - 
    * - total
      - 29,978
-     - 28,133
-     - 499,553
+     - 27,817
+     - 492,767
      - 4,003
-     - 1,570
-     - 
+     - 1,559
+     -
 
 Every register is still a scan flip-flop with a reset pin. The tie
 cells serve groups of up to 7 pins within 20 um of the group's first pin (section Area recovery,
-Tie cells). ``u_nms`` loses 4,684 cells, since its row store holds its
+Tie cells). ``u_nms`` loses 4,695 cells, since its row store holds its
 value behind a clock gate instead of a multiplexer per bit and its tie
 cells are shared; the
-partition's other gated units lose less, and the trees behind the 14
-gates add 98 clock buffers. The top's FIFOs keep their multiplexers in
+partition's other gated units lose less, and its clock tree grows by
+111 buffers, most of them behind the 14 gates. The top's FIFOs keep their multiplexers in
 release 1.1 (section Storage behind clock gates), so the top's units
 fall mostly by their tie cells.
 

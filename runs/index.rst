@@ -377,6 +377,28 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 499,553
      - `clean-checkout-tenth`_
+   * - 33
+     - hough_part
+     - 0d4ad7b
+     - twelfth clean-checkout build, routed; release run (from 409abd7, its figures recorded) SIGNOFF PASS, 30 checks
+     - +0.048
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 672,275
+     - `clean-checkout-twelfth`_
+   * - 34
+     - ebsd_hough
+     - 0d4ad7b
+     - twelfth clean-checkout build, routed; release run (from 709967a) SIGNOFF PASS, 31 checks; make signoff (340 min) SIGNOFF PASS 28 / 29 but failed on flat clk skew 0.718 ns at slow (limit 0.7) and the strict antenna deck (235.4 against 220)
+     - +0.587
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 492,767
+     - `clean-checkout-twelfth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -403,3 +425,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _release-1.1-trial: release-1.1-trial.rst
 .. _clean-checkout-ninth: clean-checkout-ninth.rst
 .. _clean-checkout-tenth: clean-checkout-tenth.rst
+.. _clean-checkout-twelfth: clean-checkout-twelfth.rst

@@ -27,11 +27,13 @@ through all 19 chains, the four-state reset simulation, utilization, hold share 
 build's layout, and `make handoff` wrote the views from it. Release 1.0 (commit 6dd6767) stays buildable. The commits after
 6549f3b carry release 1.1's RTL and flow, which no clean-checkout build has yet passed `make signoff` on (section Release 1.1 (not yet made)).
 
-One row stands in `signoff/pending`: `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
-partition's wire behind a partition pin, so `make antenna-strict` stands in for it. It runs a stricter copy of the kit's
-antenna deck, made at run time, on the merged top GDS, which credits a diode or driver to a gate only from the layer that
-joins them; a net fails above a cumulative metal ratio of 220 (the deck's 200 plus 10%), at a cumulative via ratio of 20,
-or on any other antenna rule. On this layout it passes (worst 210.8 at Metal2).
+Three rows stand in `signoff/pending`. Two are the misses of the twelfth clean-checkout build of the 1.1 design
+(`flat_timing` and `antenna_strict`, section Release 1.1 (not yet made)). The third is `antenna_hierarchy`, a gap of the
+tool. Sign-off's antenna check cannot see the partition's wire behind a partition pin, so `make antenna-strict` stands in
+for it. It runs a stricter copy of the kit's antenna deck, made at run time, on the merged top GDS, which credits a diode
+or driver to a gate only from the layer that joins them; a net fails above a cumulative metal ratio of 220 (the deck's 200
+plus 10%), at a cumulative via ratio of 20, or on any other antenna rule. On the release 1.0.1 layout it passes (worst
+210.8 at Metal2).
 
 ## Targets
 
@@ -170,39 +172,60 @@ Changes, with the plan's numbers:
 6. Repair margins and fanout: not taken, since the trial at the present margins already needed the post-route repair;
    the fanout limit stays the Liberty's 8. The post-route repair now sizes its buffers for the routed wire.
 
-The RTL froze at commit 1b23395; one fix followed (commit de50585, below). The outline is set from the routed trial
+The RTL froze at commit 1b23395. One fix followed: `peak_out` reads the entry at the read pointer through a continuous
+assignment (commit de50585), since Icarus could not compile the former read for the four-state reset simulation of the
+partition's RTL (`make reset-xsim-rtl`), which CI runs since commit adb256a. The outline is set from the routed trial
 partition: partition 1,580.32 x 1,581.10 um (2.499 mm2, 52.0% routed), top 4,869.12 x 3,414.70 um with the notch at 40.0% x
 45.1% (13.63 mm2 against 13.95), channels 39.68 um. The utilization check accepts 51% to 53% on the routed partition. The
 release's goals for placed cells and die area are in `signoff/hough_part.toml` and `signoff/ebsd_hough.toml`.
 
-The tenth clean-checkout build, of commit 8fe5cf2 (run record "Clean-checkout sign-off: tenth build"), is the first of this
-design. Its levels passed sign-off, and its release runs passed with its figures recorded in `runs/signoff.csv` (commits
-b13b49e and ad8c343), but its `make signoff` failed on one own check: Icarus could not compile `peak_out`'s RTL for the
-four-state reset simulation of the partition's RTL (`make reset-xsim-rtl`). Commit de50585 fixes the source, with the same
-function; its netlist differs, so release 1.1 needs a clean-checkout build of that commit or a later one. CI runs that
-simulation since commit adb256a. Figures of the tenth build, not a release's:
+The twelfth clean-checkout build, of commit 0d4ad7b (run record "Clean-checkout sign-off: twelfth build"), is the first of
+the final 1.1 RTL. Its figures are recorded in `runs/signoff.csv` (commits 409abd7 and 709967a), and its release runs from
+709967a gave SIGNOFF PASS at both levels (`hough_part` 30 checks, `ebsd_hough` 31). Its `make signoff` took 340 minutes and
+gave SIGNOFF PASS at both levels (28 and 29 checks), but it failed. Two own checks failed. Flat clock skew read 0.718 ns at
+slow against 0.7 ns: the tree builder had left a register on a 740 um inner clock net behind the partition's sweep gate, so
+that net lost the trunk rule and the stage into its leaf buffers took 0.4 ns instead of about 0.15 ns. After the build,
+every register on an inner clock net joins a leaf net of its own clock, the trees behind the clock gates included (commit
+23240cb, `flow/clock_sinks.tcl`). A partition rebuilt with it from its clock tree spreads its clock arrivals over 0.282 ns
+instead of 0.518 ns, and with the build's top the block's flat skew then reads 0.597 ns (an estimate, since the top was not
+rebuilt). The strict antenna deck found one net across a partition edge at a ratio of 235.4 against 220: the top's net into
+`u_part2`'s `cfg_data[2]` reaches a hold delay cell with a small gate right behind the pin, and its diode outside the
+partition joins the net only through Metal5. That miss is traced but not fixed. Release 1.1 needs a clean-checkout build
+that passes both. The tenth build, of the first 1.1 commit 8fe5cf2, had failed `make reset-xsim-rtl` on the old `peak_out`
+read (run record "Clean-checkout sign-off: tenth build"), and an eleventh, of adb256a, was stopped after its partition had
+been routed. Figures of the twelfth build, not a release's:
 
-| Figure | Release 1.0.1 | Tenth build (8fe5cf2) |
+| Figure | Release 1.0.1 | Twelfth build (0d4ad7b) |
 |---|---|---|
-| Placed cells, partition / top / block | 49,641 / 29,978 / 228,542 | 41,049 / 28,133 / 192,329 |
-| Tie cells, partition / top | 5,059 / 3,539 | 1,524 / 1,570 |
-| Standard cell area, partition / top | 731,123 / 509,547 um2 | 674,309 / 499,553 um2 |
+| Placed cells, partition / top / block | 49,641 / 29,978 / 228,542 | 40,927 / 27,817 / 191,525 |
+| Tie cells, partition / top / block | 5,059 / 3,539 / 23,775 | 1,543 / 1,559 / 7,731 |
+| Standard cell area, partition / top | 731,123 / 509,547 um2 | 672,275 / 492,767 um2 |
 | Die area, partition / top (L) | 2.560 / 13.95 mm2 | 2.499 / 13.63 mm2 |
 | `signoff run --release`, partition / top | SIGNOFF PASS, 30 / 31 | SIGNOFF PASS, 30 / 31 |
-| Partition setup func / shift, hold | +0.049 / +4.709, +0.055 ns | +0.033 / +5.349, +0.060 ns |
-| Top setup func / shift, hold | +0.190 / +2.744, +0.069 ns | +0.455 / +2.135, +0.057 ns |
-| Flat slow setup, hold, insertion, skew | +0.049, +0.250, 3.807, 0.560 ns | +0.033, +0.195, 3.797, 0.522 ns |
-| Flat fast setup, hold, insertion, skew | +3.135, +0.055, 1.811, 0.346 ns | +3.315, +0.057, 1.769, 0.295 ns |
-| Power at the workload, partition / block | 48.53 / 215.70 mW | 45.18 / 203.43 mW |
-| Hold-buffer share, partition / top | 3.09% / 2.48% | 5.29% / 2.76% |
-| `make signoff` from a clean checkout | passed, 329 min | failed on `make reset-xsim-rtl` alone, 345 min; SIGNOFF PASS 28 / 29 |
+| Partition setup func / shift, hold | +0.049 / +4.709, +0.055 ns | +0.048 / +5.240, +0.062 ns |
+| Top setup func / shift, hold | +0.190 / +2.744, +0.069 ns | +0.587 / +1.771, +0.066 ns |
+| Flat slow setup, hold, insertion, skew | +0.049, +0.250, 3.807, 0.560 ns | +0.048, +0.228, 3.991, **0.718** ns (limit 0.7) |
+| Flat fast setup, hold, insertion, skew | +3.135, +0.055, 1.811, 0.346 ns | +3.342, +0.062, 1.881, 0.408 ns |
+| Power at the workload, partition / block | 48.53 / 215.70 mW | 44.39 / 199.50 mW |
+| Hold-buffer share, partition / top | 3.09% / 2.48% | 5.13% / 2.03% |
+| Strict antenna deck | PASS, worst 210.8 | **FAIL**, one net at 235.4 (limit 220) |
+| `make signoff` from a clean checkout | passed, 329 min | failed on flat skew and the strict antenna deck, 340 min; SIGNOFF PASS 28 / 29 |
 
-Open for release 1.1: the clean-checkout `make signoff` of a commit with the fix, its release runs (after its figures are
-recorded), `make handoff`, the end-of-life timing and hand-off reports, and the release record.
+Open for release 1.1: a fix for the antenna net, the clean-checkout `make signoff` of a commit with it and the clock-sink
+fix, its release runs (after its figures are recorded), `make handoff`, the end-of-life timing and hand-off reports, and
+the release record.
 
-A weakness of the flow stands: in the post-route repair, OpenROAD's setup repair crashes (signal 11 in the global
-router's callbacks) when `repair_design` has changed no net before it. A level that meets this stops its build with the
-error; it does not pass a miss (run record "Release 1.1 trial build", section Partition).
+Weaknesses that stand:
+
+* In the post-route repair, OpenROAD's setup repair crashes (signal 11 in the global router's callbacks) when
+  `repair_design` has changed no net before it. A level that meets this stops its build with the error; it does not pass
+  a miss (run record "Release 1.1 trial build", section Partition).
+* In the partition's scan shift simulation, 44 bits of chain 0 read X after the capture pulse (35 in the tenth build, 0 in
+  release 1.0.1). They are accumulator read-data registers that load an SRAM output: the SRAMs are enabled from scan
+  flip-flops during shift, and a word never written with known data reads X in the kit's model. The count depends on the
+  pattern in the chains, and a tester must mask these bits. Since the test enable holds every clock gate open during
+  capture, the capture does not test the gates' enable logic (run record "Clean-checkout sign-off: twelfth build",
+  section Scan capture).
 
 ## Building and checking
 
