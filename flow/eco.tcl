@@ -246,6 +246,15 @@ if {$port_margin > 0} {
     }
   }
 }
+# a diode beside each gate that the repair put on a partition input pin's
+# net (flow/hough_part/input_diodes.tcl); it is legalized with the new cells
+if {$::env(DESIGN_NAME) eq "hough_part"} {
+  source flow/hough_part/input_diodes.tcl
+  set input_sites [input_diode_sites $block]
+  set input_diodes [input_diodes_add $block $input_sites eco_input_antenna_]
+  global_connect
+  utl::info FLW 132 "eco: [llength $input_diodes] diodes beside gates on input pins' nets"
+}
 utl::info FLW 60 "eco: [expr {[llength [$block getInsts]] - $insts_before}] cells added"
 eco_report "repaired, before legalizing"
 

@@ -92,11 +92,14 @@ to = ["u_host_reset.first_stage", "u_host_reset.second_stage"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the register clock's two-stage reset synchronizer"
 
+# each side's synchronized reset is data into the other side's alive
+# synchronizer, which only that side's own reset clears
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core_reset.second_stage", "u_host_reset.second_stage"]
+to = ["u_reg_bridge.u_core_alive.first_stage", "u_reg_bridge.u_host_alive.first_stage"]
 modes = ["func"]
-reason = "either side's reset clears the alive synchronizers of both sides at once; each releases through its own two stages"
+reason = "reset state of one side into a two-flop synchronizer of the other side's clock; its assertion and its release both cross through the two stages, and the other side's reset clears only its own flops"
 
 # register bridge
 [[crossing]]

@@ -33,6 +33,7 @@ export POST_CTS_TCL = flow/hough_part/clock.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/hough_part/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/hough_part/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/trunk_hold.tcl
 export POST_DETAIL_ROUTE_TCL = flow/trunk_release.tcl
 export DETAILED_ROUTE_ARGS = -droute_end_iter 10 -verbose 1 -drc_report_iter_step 5

@@ -10,46 +10,14 @@
 # just inside the pins), where the top's Metal4 run to the pin and the
 # partition's own add up. A diode beside the gate inside the partition is
 # joined to it on the lowest layers, so it counts on every layer above.
-# The clock port is left out: its net is a clock trunk on Metal4/Metal5.
+# The repairs after this step can put a delay cell in front of such a gate;
+# flow/hough_part/post_global_route.tcl and flow/eco.tcl give it a diode.
+source flow/hough_part/input_diodes.tcl
 set block [ord::get_db_block]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode getWidth]
-set diode_height [$diode getHeight]
-
-set sites {}
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {$net eq "NULL" || [$term getIoType] ne "INPUT"} continue
-  if {[$term getSigType] in {POWER GROUND CLOCK} || [$net getSigType] eq "CLOCK"} continue
-  if {[$term getName] in {clk reg_clk}} continue
-  foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} continue
-    if {[[[$sink getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-    lassign [$sink getAvgXY] found sink_x sink_y
-    lappend sites [list $net [expr {$sink_x - $diode_width / 2}] [expr {$sink_y - $diode_height / 2}] $sink_x $sink_y]
-  }
-}
-
-set diodes {}
-set index 0
-foreach site $sites {
-  lassign $site net x y
-  set inst [odb::dbInst_create $block $diode input_antenna_$index]
-  [$inst findITerm A] connect $net
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  lappend diodes $inst
-  incr index
-}
+set sites [input_diode_sites $block]
+set diodes [input_diodes_add $block $sites input_antenna_]
 global_connect
 
 detailed_placement
 check_placement -verbose
-
-set farthest 0
-foreach inst $diodes site $sites {
-  lassign $site net x y pin_x pin_y
-  lassign [[$inst findITerm A] getAvgXY] found diode_x diode_y
-  set farthest [expr {max($farthest, abs($diode_x - $pin_x) + abs($diode_y - $pin_y))}]
-}
-utl::report "input antennas: [llength $diodes] diodes, farthest [ord::dbu_to_microns $farthest] um from its gate"
+input_diodes_report "input antennas" $diodes $sites

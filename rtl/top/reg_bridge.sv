@@ -30,22 +30,21 @@ module reg_bridge (
   logic        core_sees_host;
   logic [31:0] core_rdata;
 
-  logic        both_resets_n;
-
-  // each side sees the other's reset through a synchronizer
-  assign both_resets_n = reg_rst_n && rst_n;
-
+  // Each side learns of the other's reset through a synchronizer of its
+  // own clock: the other side's reset is its data, and only its own reset
+  // clears it, so the assertion and the release of either reset both cross
+  // through two stages.
   sync_2ff u_core_alive (
     .clk   (reg_clk),
-    .rst_n (both_resets_n),
-    .d     (1'b1),
+    .rst_n (reg_rst_n),
+    .d     (rst_n),
     .q     (host_sees_core)
   );
 
   sync_2ff u_host_alive (
     .clk   (clk),
-    .rst_n (both_resets_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (reg_rst_n),
     .q     (core_sees_host)
   );
 
