@@ -279,8 +279,8 @@ asserted and released in either order, alone or together. Interface
 case. After ``rst_n`` is released, each partition clears its accumulator
 (512 ``clk`` cycles) and then returns its credits. ``pix_tready`` stays
 low until all four have done so, and ``STATUS.READY`` then reads 1. While
-``rst_n`` is low, ``pix_tready`` and ``band_tvalid`` are low, and
-``reg_ack`` is low while either side is in reset.
+``rst_n`` is low, ``pix_tready`` and ``band_tvalid`` are low; when
+``reg_ack`` falls after each reset is given in Interface (section Resets).
 
 At power-up the chip runs both clocks, holds both resets low for at least
 the minimum length, releases them, and waits for ``pix_tready`` or

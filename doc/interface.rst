@@ -253,10 +253,10 @@ through two-stage synchronizers in their own domains (bypassed when
 ``test_mode`` is 1). Each partition synchronizes its ``rst_n`` again.
 
 Each reset must be held low for at least 4 ``reg_clk`` periods (133.3 ns,
-15.7 ``clk`` periods) with both clocks running. That covers the two-stage
-synchronizers in both domains and one handshake step across the bridge in
-either direction, so at release no synchronizer holds a value from before
-the reset.
+15.7 ``clk`` periods) with both clocks running. That covers the
+two-stage synchronizers in both domains and one handshake step across the
+bridge in either direction, so at release no synchronizer holds a value
+from before the reset.
 
 After ``rst_n`` is released, every partition writes zero to every word of
 its four banks (512 ``clk`` cycles), then returns its group credits.
@@ -265,14 +265,24 @@ its four banks (512 ``clk`` cycles), then returns its group credits.
 Any open pattern is lost, and so is a closed pattern whose beats are not
 all sent. No further beat is sent for either.
 
-The register bridge resets only its handshake control. The holding
-registers have no reset. The address and write data registers change only
-while the handshake is idle on both sides. The read data registers are
-loaded when the core performs the read, before its acknowledge is raised,
-and hold until the next access. A reset of either side therefore never
-presents partly cleared contents to the other. While either side is in
-reset, ``reg_ack`` is low and no new access is taken. An access in flight
-ends as follows:
+The register bridge resets only its handshake control. Each side learns of
+the other side's reset through a two-stage synchronizer on its own clock,
+which takes the other reset as data and which only its own side's reset
+clears, so either reset reaches the other side at that side's clock edges.
+The holding registers have no reset. The address and write data registers
+change only while the handshake is idle on both sides. The read data
+registers are loaded when the core performs the read, before its
+acknowledge is raised, and hold until the next access. A reset of either side therefore never
+presents partly cleared contents to the other.
+
+While ``reg_rst_n`` is asserted, ``reg_ack`` is low and no access is taken.
+``rst_n`` reaches the ``reg_clk`` side at the second ``reg_clk`` edge after it
+falls. Before that edge the ``reg_clk`` side works on: it may raise
+``reg_ack`` for an access that the core performed before its reset, and it
+may take a new request. From that edge until the core is out of reset,
+``reg_ack`` is low and no request is taken. A request taken before that edge
+waits, and the core performs it once after it leaves reset; its ``reg_ack``
+follows then. An access in flight ends as follows:
 
 * ``reg_rst_n`` alone: the host side forgets the request. If the request had
   reached the core side, the access is performed exactly once with the
@@ -290,10 +300,7 @@ ends as follows:
 
 No port accepts a transfer while the logic behind it is in reset:
 ``pix_tready`` and ``band_tvalid`` are low throughout ``rst_n``, and
-``reg_ack`` is low throughout ``reg_rst_n``. The ``reg_clk`` side learns of
-``rst_n`` through a synchronizer, so ``reg_ack`` falls within two ``reg_clk``
-edges after ``rst_n`` is asserted and stays low until the core is out of
-reset.
+``reg_ack`` is low throughout ``reg_rst_n``.
 
 Partition ports
 ---------------

@@ -544,8 +544,12 @@ own domain at the west end of the corridor. Each partition receives the
 synchronized core reset and passes it through a ``reset_sync`` of its own,
 so release meets recovery inside the partition. ``test_mode`` selects the
 pin reset in every synchronizer. The state of each domain's reset crosses
-to the other side of ``reg_bridge`` through a ``sync_2ff``, and ``reg_ack``
-is held low while either side is in reset.
+to the other side of ``reg_bridge`` as the data of a ``sync_2ff`` on that
+side's clock, which only that side's own reset clears: ``u_core_alive`` on
+``reg_clk`` samples the core reset and is cleared by the host reset, and
+``u_host_alive`` on ``clk`` the reverse. The assertion of either reset thus
+reaches the other domain's flip-flops only through two stages of that
+domain's clock.
 
 Only control flip-flops have a reset: valid bits, counters, credit
 counters, FSM states and the handshake flip-flops of the bridge. Datapath
@@ -1331,8 +1335,9 @@ the merged top GDS, with a ratio of up to 220 allowed (the deck's 200 and
      - Checks
    * - CI on every landing
      - the model check, ``signoff run --only
-       lock,design,bench,coverage,mutants`` on the top and ``--only
-       lock,design,bench,coverage`` on the partition,
+       lock,design,bench,coverage,mutants,faults`` on the top and ``--only
+       lock,design,bench,coverage`` on the partition, the register port
+       under a reset of one side alone (``make bridge-resets``),
        ``make lanes``, the partition through global placement with its
        constraint check in both modes, ``signoff run --early`` on the
        globally placed partition, the floorplan and scan target script

@@ -43,3 +43,37 @@ lanes: $(foreach lanes,$(BENCH_LANES),$(BENCH_BUILD)/part_lanes$(lanes)/Vhough_p
 	  else echo "LANES=$$lanes FAIL"; grep -m 5 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '^%Error' $$log; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# The register port under a reset of one side alone, at 236 offsets across
+# an access (tb_directed/reg_bridge_resets_tb.sv). bridge-resets-fails runs
+# the same bench on the bridge with tests/faults/bridge_shared_reset.patch
+# applied, whose alive synchronizers both resets clear at once, and passes
+# only if the bench fails there.
+BRIDGE_RTL = rtl/common/reset_sync.sv rtl/common/sync_2ff.sv rtl/top/regs.sv
+BRIDGE_BENCH = tb_directed/reg_bridge_resets_tb.sv
+
+.PHONY: bridge-resets bridge-resets-fails
+bridge-resets:
+	rm -rf $(BENCH_BUILD)/bridge_resets
+	mkdir -p $(BENCH_BUILD)/bridge_resets
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/bridge_resets --top-module reg_bridge_resets_tb \
+	  $(BRIDGE_RTL) rtl/top/reg_bridge.sv $(BRIDGE_BENCH) > $(BENCH_BUILD)/bridge_resets/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BUILD)/bridge_resets/build.log; exit 1; }
+	$(BENCH_BUILD)/bridge_resets/Vreg_bridge_resets_tb > $(BENCH_BUILD)/bridge_resets/run.log 2>&1; \
+	grep -e '^BRIDGE ' $(BENCH_BUILD)/bridge_resets/run.log | head -n 25; \
+	[ "$$(grep -v -e '^- ' -e '^ *$$' $(BENCH_BUILD)/bridge_resets/run.log | tail -n 1)" = "BRIDGE PASS" ]
+
+bridge-resets-fails:
+	rm -rf $(BENCH_BUILD)/bridge_resets_fails
+	mkdir -p $(BENCH_BUILD)/bridge_resets_fails/rtl/top
+	cp rtl/top/reg_bridge.sv $(BENCH_BUILD)/bridge_resets_fails/rtl/top/
+	patch -s -d $(BENCH_BUILD)/bridge_resets_fails -p1 < tests/faults/bridge_shared_reset.patch
+	$(BENCH_VERILATOR) --Mdir $(BENCH_BUILD)/bridge_resets_fails --top-module reg_bridge_resets_tb \
+	  $(BRIDGE_RTL) $(BENCH_BUILD)/bridge_resets_fails/rtl/top/reg_bridge.sv $(BRIDGE_BENCH) \
+	  > $(BENCH_BUILD)/bridge_resets_fails/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BUILD)/bridge_resets_fails/build.log; exit 1; }
+	$(BENCH_BUILD)/bridge_resets_fails/Vreg_bridge_resets_tb > $(BENCH_BUILD)/bridge_resets_fails/run.log 2>&1; \
+	grep -e '^BRIDGE ' $(BENCH_BUILD)/bridge_resets_fails/run.log | head -n 25; \
+	last="$$(grep -v -e '^- ' -e '^ *$$' $(BENCH_BUILD)/bridge_resets_fails/run.log | tail -n 1)"; \
+	case "$$last" in "BRIDGE FAIL "*) echo "bridge-resets-fails: the bench fails on the planted bridge, as it must";; \
+	  *) echo "bridge-resets-fails: the bench did not fail on the planted bridge (last line: $$last)"; exit 1;; esac

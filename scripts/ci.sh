@@ -31,7 +31,11 @@ step() {
 step model make model-check
 
 # sign-off: lock, design, bench and mutants
-step signoff-top signoff run signoff/ebsd_hough.toml --only lock,design,bench,coverage,mutants --out "$out/ebsd_hough"
+step signoff-top signoff run signoff/ebsd_hough.toml --only lock,design,bench,coverage,mutants,faults --out "$out/ebsd_hough"
+
+# the register port under a reset of one side alone (the faults check above
+# plants the shared-reset bridge, on which this bench fails)
+step bridge-resets make bridge-resets
 step signoff-part signoff run signoff/hough_part.toml --only lock,design,bench,coverage --out "$out/hough_part"
 
 # partition at LANES 2 and 3

@@ -117,3 +117,11 @@ scheme = "qualified"
 from = ["u_reg_bridge.core_rdata"]
 to = ["u_reg_bridge.reg_rdata"]
 reason = "read data held by the core from before it raises the acknowledge until the request falls; the host loads it after the acknowledge synchronizer"
+
+# The register bridge with its alive synchronizers cleared by both resets at
+# once: the directed bench of the register port under a reset of one side
+# alone must fail on it.
+[[fault]]
+patch = "tests/faults/bridge_shared_reset.patch"
+command = "make bridge-resets"
+says = "BRIDGE FAIL"

@@ -233,8 +233,10 @@ The test command, which CI runs, is
 
     make ci
 
-It checks that the committed cases equal the model's, runs `signoff run --only lock,design,bench,coverage,mutants` on the top and
-`--only lock,design,bench,coverage` on the partition, runs the partition bench at LANES 2 and 3, takes the partition through global
+It checks that the committed cases equal the model's, runs `signoff run --only lock,design,bench,coverage,mutants,faults` on the
+top and `--only lock,design,bench,coverage` on the partition, runs the directed bench of the register port under a reset of
+one side alone (`make bridge-resets`; sign-off's faults check shows it failing on a bridge whose alive synchronizers both
+resets clear, `tests/faults/bridge_shared_reset.patch`), runs the partition bench at LANES 2 and 3, takes the partition through global
 placement with its constraint checks, checks the floorplan and scan settings and the tie nets' fanout (and that the check fails
 on a wrong setting and on an overloaded or port-bound tie net), synthesizes the top, runs `signoff run --early` on both
 levels, and runs the four-state reset simulation of the partition's RTL inside the top's netlist (`make reset-xsim-rtl`). It ends with a line `N passed, M failed`.
@@ -275,8 +277,9 @@ the scan chain list (`runs/handoff-reports.rst`). `doc/integration.rst` holds th
 | `doc/` | `plan.rst` (the specification with floorplan and clocking), `interface.rst` (ports, registers, arithmetic, resets), `integration.rst`, `design_review.rst`, `model.rst` |
 | `rtl/` | SystemVerilog: `common/` wrappers (clock gate, synchronizers), `part/` the partition, `top/` the top level |
 | `tb/` | the top-level bench, the checkers that a second bench binds to the clock gate cells and accumulator macros, and the partition bench |
-| `tb_directed/` | directed benches that a level's sign-off configuration runs beside the design's bench (`[[extra_bench]]`) |
+| `tb_directed/` | directed benches: the partition's strength bench, which its sign-off configuration runs beside the design's bench (`[[extra_bench]]`), and the register port under a reset of one side alone (`make bridge-resets`) |
 | `model/` | the bit-exact reference model and the pattern generator; `tests/cases/` are its generated cases |
+| `tests/faults/` | the planted faults that sign-off's faults check applies to a copy of the project (`[[fault]]`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the OpenROAD-flow-scripts configuration and hooks per level |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits; `pending` lists what is open |
