@@ -5,7 +5,7 @@ Integration
 background-flattened EBSD patterns on an AXI4-Stream slave and sends the
 twelve strongest Kikuchi bands of each pattern as 64-bit beats on an
 AXI4-Stream master. The core runs on ``clk`` at 117.6 MHz (8.5 ns) and
-the register port on ``reg_clk`` at 30 MHz, asynchronous to ``clk``.
+the register port on ``reg_clk`` at up to 30 MHz, asynchronous to ``clk``.
 Inside the block, one hardened partition (``hough_part``) is placed four
 times, and the block holds 17 SRAMs. The background-flattening block of
 the chip fills the north-east notch of the outline and feeds the pixel
@@ -265,8 +265,8 @@ Resets and start-up
    * - ``rst_n``
      - the ``clk`` domain: front end, sorter, registers and the four
        partitions
-     - 4 ``reg_clk`` periods (133.3 ns, 15.7 ``clk`` periods), with both
-       clocks running
+     - 4 ``reg_clk`` periods (133.3 ns or 15.7 ``clk`` periods at
+       30 MHz), with both clocks running
      - two-stage synchronizer at the top, then a second in each partition
    * - ``reg_rst_n``
      - the ``reg_clk`` side of the register bridge

@@ -30,7 +30,7 @@ Port                Dir   Width     Function
 ``band_tvalid``     out   1         beat valid
 ``band_tlast``      out   1         twelfth beat of a pattern
 ``band_tready``     in    1         beat taken when high with ``band_tvalid``
-``reg_clk``         in    1         register-port clock, 30 MHz, asynchronous
+``reg_clk``         in    1         register-port clock, up to 30 MHz, asynchronous
 ``reg_rst_n``       in    1         register-port reset, active low
 ``reg_req``         in    1         access request, four-phase
 ``reg_we``          in    1         1 for a write, 0 for a read
@@ -109,8 +109,9 @@ columns ``c`` = 3 to 47 (global ``45 p`` to ``45 p + 44``); the three
 columns on each side are a halo for the kernel and the suppression. A
 column with ``t < 0`` is computed at ``t + 180`` and one with ``t >= 180``
 at ``t - 180``; in both cases its bin ``b`` is stored as ``-1 - b``, which
-is the bin of -rho wherever rho is not an integer. Both partitions that hold
-a wrap column compute it from the same product, so they agree bin for bin.
+is the bin of ``-P`` wherever ``P`` is not a multiple of 32768. Both
+partitions that hold a wrap column compute it from the same product, so
+they agree bin for bin.
 
 The table holds, for every integer angle a from 0 to 179,
 ``C(a) = floor(cos(a deg) * 16384 + 0.5)`` and
@@ -120,7 +121,10 @@ pixel (x, y), with ``u = 2x - 71`` and ``v = 2y - 71``::
     P = u * C(a) + v * S(a)
     b = floor(P / 32768)            (arithmetic shift right by 15)
 
-so ``b = floor(rho)`` with ``rho = (x - 35.5) cos a + (y - 35.5) sin a``.
+With ``rho = (x - 35.5) cos a + (y - 35.5) sin a``, ``b`` is ``floor(rho)``
+except where rho lies within 0.001 of an integer, where the table's rounding
+can move it by one (for example a = 1, pixel (53, 7): rho = 16.99994,
+b = 17).
 Bins are centred on half pixels, so at 0, 90 and 180 degrees no vote lies on
 a bin edge, and every masked pixel falls in bins -36 to 35. The vote adds the pixel's weight to the 16-bit count ``A(c, b)``,
 saturating at 65,535 (which the mask makes unreachable, since one bin can
@@ -188,7 +192,8 @@ all of them until it sees ``reg_ack`` high. It then lowers ``reg_req`` and
 must not raise it again until ``reg_ack`` is low. ``reg_rdata`` is valid
 while ``reg_ack`` is high after a read. The block takes the access across
 to ``clk`` and performs it there, so an access takes roughly 3 ``reg_clk``
-periods plus 4 ``clk`` periods.
+periods plus 4 ``clk`` periods. ``reg_clk`` runs at up to 30 MHz, and may
+stop while no access is open and neither reset is asserted.
 
 Addresses not listed read 0 and ignore writes. Unused bits read 0.
 
@@ -252,8 +257,8 @@ the register bridge only. Both are asserted asynchronously and released
 through two-stage synchronizers in their own domains (bypassed when
 ``test_mode`` is 1). Each partition synchronizes its ``rst_n`` again.
 
-Each reset must be held low for at least 4 ``reg_clk`` periods (133.3 ns,
-15.7 ``clk`` periods) with both clocks running. That covers the
+Each reset must be held low for at least 4 ``reg_clk`` periods (at 30 MHz,
+133.3 ns or 15.7 ``clk`` periods) with both clocks running. That covers the
 two-stage synchronizers in both domains and one handshake step across the
 bridge in either direction, so at release no synchronizer holds a value
 from before the reset.
@@ -287,8 +292,9 @@ follows then. An access in flight ends as follows:
 * ``reg_rst_n`` alone: the host side forgets the request. If the request had
   reached the core side, the access is performed exactly once with the
   address and data the host presented; otherwise it is not performed. The
-  host sees no acknowledge and must treat the outcome as unknown. The first
-  access after the reset is taken normally.
+  host sees no acknowledge and must treat the outcome as unknown. A request
+  still high when ``reg_rst_n`` is released is taken as a new access. The
+  first access after the reset is taken normally.
 * ``rst_n`` alone: the access completes with exactly one ``reg_ack``. It is
   performed either before the core reset (its effect on a register is then
   lost in the reset, and a read returns the value from before the reset) or
