@@ -62,7 +62,7 @@ hough_part-route: hough_part-grt
 
 # post-route repair on the extracted route, and routing of the changed nets
 hough_part-eco: hough_part-route
-	$(STAGE) hough_part eco route "$(PART)/5_route.odb $(PART)/5_route.sdc flow/eco_extract.tcl flow/eco_check.tcl flow/eco_ports.tcl flow/eco.tcl flow/hough_part/input_diodes.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/eco_fill.tcl flow/eco_opens.tcl flow/trunk_fixed.tcl" \
+	$(STAGE) hough_part eco route "$(PART)/5_route.odb $(PART)/5_route.sdc flow/eco_extract.tcl flow/eco_check.tcl flow/eco_ports.tcl flow/eco.tcl flow/hough_part/input_diodes.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/eco_fill.tcl flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_lift.tcl" \
 	  "$(PART)/6_1_fill.odb $(PART)/6_1_fill.sdc" \
 	  eco-route
 
@@ -128,7 +128,7 @@ ebsd_hough-route: ebsd_hough-grt
 
 # post-route repair on the extracted route, and routing of the changed nets
 ebsd_hough-eco: ebsd_hough-route
-	$(STAGE) ebsd_hough eco route "$(TOP)/5_route.odb $(TOP)/5_route.sdc flow/eco_extract.tcl flow/eco_check.tcl flow/eco_ports.tcl flow/eco.tcl flow/hough_part/input_diodes.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/eco_fill.tcl flow/eco_opens.tcl flow/trunk_fixed.tcl" \
+	$(STAGE) ebsd_hough eco route "$(TOP)/5_route.odb $(TOP)/5_route.sdc flow/eco_extract.tcl flow/eco_check.tcl flow/eco_ports.tcl flow/eco.tcl flow/hough_part/input_diodes.tcl flow/eco_route.tcl flow/route_antennas.tcl flow/eco_fill.tcl flow/eco_opens.tcl flow/trunk_fixed.tcl flow/trunk_lift.tcl" \
 	  "$(TOP)/6_1_fill.odb $(TOP)/6_1_fill.sdc" \
 	  eco-route
 

@@ -6,7 +6,11 @@
 # register 500 um out on an inner net once read 166 ps of clock slew at
 # typical against 150. Every register on an inner net therefore joins the
 # nearest leaf net of the same clock, the tree's own or a clock gate's, that
-# has room under the fanout limit, or stays where it is when none has. The
+# has room under the fanout limit and whose buffer lies within 150 um. Where
+# none does, the register gets a leaf buffer of its own beside it, of the
+# master of the tree buffers on its inner net: in the thirteenth
+# clean-checkout build the nearest leaf with room for u_sorter/rank[0] lay
+# 1,181 um away, and its clock slew read 164 ps at typical against 150. The
 # walk passes through clock gates, so the trees behind them are included.
 # Dummy loads (tree buffers with nothing on their output) are ignored.
 set block [ord::get_db_block]
@@ -53,6 +57,9 @@ while {[llength $nets]} {
     }
   }
 }
+set join_reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set own_leaves 0
+set added_leaves 0
 foreach entry $inner_sinks {
   lassign $entry iterm root
   lassign [[$iterm getInst] getLocation] x y
@@ -70,8 +77,36 @@ foreach entry $inner_sinks {
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    utl::warn FLW 43 "no leaf net of $root has room for [[$iterm getInst] getName], which stays on [[$iterm getNet] getName]"
+  if {$best eq "" || $best_distance > $join_reach} {
+    set inner [$iterm getNet]
+    set master ""
+    foreach sibling [$inner getITerms] {
+      if {[$sibling isOutputSignal]} continue
+      set sibling_master [[$sibling getInst] getMaster]
+      if {[string match sg13g2_buf_* [$sibling_master getName]] && [tree_buffer [$sibling getInst]]} {
+        set master $sibling_master
+        break
+      }
+    }
+    if {$master eq ""} {
+      utl::error FLW 43 "no tree buffer on [$inner getName] to copy for a leaf buffer of [[$iterm getInst] getName]"
+    }
+    while {[$block findInst clkbuf_sink_$own_leaves] ne "NULL" || [$block findNet clknet_sink_$own_leaves] ne "NULL"} {
+      incr own_leaves
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_sink_$own_leaves]
+    set leaf [odb::dbNet_create $block clknet_sink_$own_leaves]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set reach [expr {$best eq "" ? "no leaf with room" : "the nearest leaf with room [format %.0f [ord::dbu_to_microns $best_distance]] um away"}]
+    utl::info FLW 133 "[[$iterm getInst] getName] from inner net [$inner getName] to a leaf buffer of its own, [$buffer getName] ([$master getName]); $reach"
+    incr own_leaves
+    incr added_leaves
     continue
   }
   set from [[$iterm getNet] getName]
@@ -79,6 +114,11 @@ foreach entry $inner_sinks {
   $iterm connect $best
   utl::info FLW 44 "[[$iterm getInst] getName] from inner net $from to leaf [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um from its buffer"
 }
+
+if {$added_leaves > 0} {
+  global_connect
+}
+utl::info FLW 134 "registers on inner clock nets: $added_leaves given a leaf buffer of their own"
 
 # sram clock pins
 # Each pin joins the nearest leaf net that clocks registers of the SRAM's

@@ -146,6 +146,9 @@ if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"
 }
 
+# trunks off Metal4/Metal5 beyond pin access, routed again on those layers
+source flow/trunk_lift.tcl
+
 # Antennas are repaired on the rerouted level in sessions of their own
 # (flow/route_antennas.tcl), ahead of the fill (flow/eco_fill.tcl). In this
 # session repair_antennas put a diode on the top's clk trunk and took up its
