@@ -739,7 +739,12 @@ The ``clk`` root enters at the west end of the corridor. The tree builder
 runs a chain of sg13g2_buf_16 buffers about every 200 um east along the
 corridor, builds the top's register tree and the macro tree to the four
 partition clock pins, and joins the SRAM clock pins to the leaf nets of
-their own registers afterwards. Each partition builds its own tree from its
+their own registers afterwards. A register that the tree builder leaves
+on an inner net among tree buffers joins the nearest leaf net of its own
+clock with room under the fanout limit whose buffer lies within 150 um,
+or else gets a leaf buffer of its own beside it, so that every inner net
+carries buffers only and takes the trunk rule below
+(``flow/clock_sinks.tcl``). Each partition builds its own tree from its
 pin, and its abstract carries the pin-to-register latency, which the top's
 leaf clusters are balanced against. ``reg_clk`` has a small tree at the
 west end only.
@@ -797,7 +802,12 @@ wiring instead, the trunks crashed the router's access-point writer and
 left shorts that a mending pass cured only by routing the trunks anew
 (2,140.5 um of partition trunk below Metal4 in the clean-checkout build of
 commit 6650151, run record "Clean-checkout sign-off"). The trunks stay FIXED in the routed database,
-so the post-route repair's router leaves them alone too. The double
+so the post-route repair's router leaves them alone too, except a trunk
+with Metal1 or Metal2 wire over a cell that the repair adds or moves,
+which is routed again with the changed nets. A trunk that this route
+leaves with wire below Metal4 beyond pin access is routed once more on
+Metal4 and Metal5 alone, with its vias stacked at its pins
+(``flow/trunk_lift.tcl``). The double
 spacing toward the nets routed after the trunks is measured by
 ``scripts/clock_trunk_spacing.py`` (``make clock-trunk``), outside pin
 access as defined below. On the release 1.0 layout, routed without the
