@@ -16,16 +16,16 @@ ebsd_hough,timed_endpoints,18422
 ebsd_hough,wire_length_um,1.98248e+06
 hough_part,bench_pattern_cycles,39564
 hough_part,bench_voting_share_pct,51.21
-hough_part,cell_area_um2,672275
+hough_part,cell_area_um2,672500
 hough_part,core_area_um2,2.4563e+06
 hough_part,die_area_um2,2.49864e+06
 hough_part,excepted_endpoints,498
 hough_part,exceptions,8
-hough_part,hold_slack_ns,0.062073
+hough_part,hold_slack_ns,0.014627
 hough_part,max_delays_ns,8.5
 hough_part,period_ns,8.5
-hough_part,power_mw,44.3881
-hough_part,setup_slack_ns,0.048409
+hough_part,power_mw,44.3649
+hough_part,setup_slack_ns,0.046472
 hough_part,synth_cells,33957
 hough_part,timed_endpoints,18885
-hough_part,wire_length_um,1.56319e+06
+hough_part,wire_length_um,1.56793e+06
