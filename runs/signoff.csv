@@ -1,19 +1,19 @@
 name,figure,value
 ebsd_hough,bench_pattern_cycles,39564
 ebsd_hough,bench_voting_share_pct,51.21
-ebsd_hough,cell_area_um2,492767
+ebsd_hough,cell_area_um2,493038
 ebsd_hough,core_area_um2,1.62176e+07
 ebsd_hough,die_area_um2,1.66266e+07
-ebsd_hough,excepted_endpoints,2370
+ebsd_hough,excepted_endpoints,2398
 ebsd_hough,exceptions,16
-ebsd_hough,hold_slack_ns,0.065568
+ebsd_hough,hold_slack_ns,0.053683
 ebsd_hough,max_delays_ns,8.5
 ebsd_hough,period_ns,8.5
-ebsd_hough,power_mw,199.498
-ebsd_hough,setup_slack_ns,0.587317
-ebsd_hough,synth_cells,21821
-ebsd_hough,timed_endpoints,18422
-ebsd_hough,wire_length_um,1.98248e+06
+ebsd_hough,power_mw,199.421
+ebsd_hough,setup_slack_ns,0.230907
+ebsd_hough,synth_cells,21819
+ebsd_hough,timed_endpoints,18440
+ebsd_hough,wire_length_um,1.98463e+06
 hough_part,bench_pattern_cycles,39564
 hough_part,bench_voting_share_pct,51.21
 hough_part,cell_area_um2,672500
