@@ -11,28 +11,18 @@ times, and the block holds 17 SRAMs. The background-flattening block of
 the chip fills the north-east notch of the outline and feeds the pixel
 stream across the vertical edge of the notch.
 
-These notes describe release 1.1, which is not yet signed off. The
-signed-off release is 1.0.1, whose outline, pins and views are those of
-the integration notes at its commit 6549f3b. Most
-figures below are of the twelfth clean-checkout build, of commit 0d4ad7b,
-which holds the final RTL of release 1.1, and each names the run that
-produced it. The run "Clean-checkout sign-off: twelfth build" also
-describes the release runs made on that build, in which both levels gave
-SIGNOFF PASS (30 checks passed for the partition and 31 for the top).
-``make signoff`` on that build fails two checks of the project's own.
-Flat timing at slow gives a ``clk`` skew of 0.718 ns against the
-specification's limit of 0.7 ns, and the strict antenna deck finds one
-net over its ratio (section Open items and estimates). The four-state
-reset simulations, utilization, hold share, channels, scan shift, clock
-trunk and trunk spacing checks passed. The skew comes from the
-partition's clock tree. The tree builder left a register on a 740 um
-inner clock net behind the partition's sweep gate, so that net lost the
-trunk rule and the stage into its leaf buffers took 0.4 ns instead of about 0.15 ns. The flow was fixed
-after the build (commit 23240cb), so that every register on an inner
-clock net joins a leaf net of its own clock, in the trees behind clock
-gates as well. The next clean-checkout build is to confirm the fix, and
-its figures will replace those below. The strict antenna miss is not
-fixed yet. What is seen
+These notes describe release 1.1 (commit 6dcc6ef), the signed-off
+release. Its layout is that of the thirteenth clean-checkout build, which
+is the layout of commit abf60c2 (run "Clean-checkout sign-off: thirteenth
+build"). Each figure names the run that produced it; a few still come from
+the twelfth build (commit 0d4ad7b), which has the same RTL but for the
+register bridge, the same outline and pins, and a flow that differs in
+the clock-sink step, the partition's input diodes and the post-route
+repair's trunks. In the thirteenth build both levels gave SIGNOFF PASS in
+their whole sign-off runs (28 checks for the partition, with the kit's
+extra DRC rules, and 31 for the top) and in their release runs (30 and
+32), and every check of the project's own passed.
+What is seen
 at the ports and registers is specified in Interface, and the structure
 in Plan.
 
@@ -43,8 +33,8 @@ The outline of release 1.1 was set at its RTL freeze from the routed
 trial partition (Plan, section Area recovery, Outline), and is smaller
 than that of release 1.0. Coordinates are in um from the lower left
 corner of the bounding box. They are the die area and the notch's
-blockage of the routed top in the run "Clean-checkout sign-off: twelfth
-build".
+blockage of the routed top in the run "Clean-checkout sign-off:
+thirteenth build", the same as in the twelfth.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +97,10 @@ notch floor.
 The tables below are written by ``scripts/pin_table.py``, which reads the
 pins from a database, and are kept in ``doc/pin_table.inc``. They were
 read from the routed database (``6_final.odb``) of the run
-"Clean-checkout sign-off: twelfth build", and the file is the same, byte
-for byte, as that read from the routed database of the run
-"Clean-checkout sign-off: tenth build". The pins are placed by
-``flow/ebsd_hough/pins.tcl`` before global placement and do not move
+"Clean-checkout sign-off: thirteenth build", and the file is the same,
+byte for byte, as those read from the routed databases of the runs
+"Clean-checkout sign-off: twelfth build" and "tenth build". The pins are
+placed by ``flow/ebsd_hough/pins.tcl`` before global placement and do not move
 after it, and the placed database (``3_place.odb``) of the same build
 gives the same tables. They are written again with::
 
@@ -134,16 +124,16 @@ Clocks
      - Run
    * - ``clk``
      - 8.5 ns (117.6 MHz)
-     - 3.991 ns
-     - 1.881 ns
-     - 0.718 ns (above the 0.7 ns limit) / 0.408 ns
-     - "Clean-checkout sign-off: twelfth build"
+     - 3.889 ns
+     - 1.785 ns
+     - 0.585 / 0.301 ns
+     - "Clean-checkout sign-off: thirteenth build"
    * - ``reg_clk``
      - 33.333 ns (30 MHz)
-     - 0.702 ns
-     - 0.300 ns
-     - 0.045 / 0.021 ns
-     - "Clean-checkout sign-off: twelfth build"
+     - 0.745 ns
+     - 0.325 ns
+     - 0.047 / 0.023 ns
+     - "Clean-checkout sign-off: thirteenth build"
 
 Insertion delay is the latest clock arrival, counted from the clock pin of
 the block, at any register or SRAM clock pin of the hierarchy. Skew is the
@@ -152,18 +142,17 @@ flat-timing``) on the extracted netlists of the top and the four
 partitions, with propagated clocks, the end-of-life derates and the
 capacitance of sign-off's RC corners (1.12 at slow, 0.88 at fast). The
 specification's limits are 5.1 ns of insertion delay and
-0.7 ns of skew. The ``clk`` skew at slow in the twelfth build runs from
-3.273 ns at ``u_sobel/sum_previous[0]`` to 3.991 ns at
-``u_part2/u_conv_engine/sweep_address[21]``, and its cause and fix are
-given at the head of these notes.
+0.7 ns of skew. The ``clk`` arrivals at slow in the thirteenth build run
+from 3.304 ns at ``u_sobel/fetch_x[0]`` to 3.889 ns at
+``u_part2/u_peak_out/entry[15]``.
 
 The ``clk`` trunk runs from the west edge along the corridor to the clock
 pin of each partition, and each partition builds a tree from its pin. The
-timing views of the partition give 1.37 to 1.86 ns from that pin to its
-registers at slow, 0.89 to 1.26 ns at typical and 0.64 to 0.91 ns at fast,
+timing views of the partition give 1.47 to 1.76 ns from that pin to its
+registers at slow, 0.96 to 1.15 ns at typical and 0.69 to 0.82 ns at fast,
 without derate, over rising and falling edges (the notes at the head of
 the partition's Liberty models, written by ``make handoff`` in the run
-"Clean-checkout sign-off: twelfth build"). ``reg_clk`` has a small tree at
+"Clean-checkout sign-off: thirteenth build"). ``reg_clk`` has a small tree at
 the west end only.
 
 The port budgets count from the mean clock arrival at the registers of the
@@ -171,10 +160,10 @@ top, not from the clock pin (section Port timing). The chip's tree must
 therefore clock the registers that drive and receive the ports of the block
 at that mean arrival, treating each clock pin of the block as a sink with
 that internal delay. Over the port registers of the top the mean ``clk``
-arrival is 3.195 ns at slow, 2.076 ns at typical and 1.456 ns at fast, and
-the mean ``reg_clk`` arrival 0.625, 0.400 and 0.270 ns (sign-off's port
+arrival is 3.152 ns at slow, 2.046 ns at typical and 1.433 ns at fast, and
+the mean ``reg_clk`` arrival 0.661, 0.422 and 0.287 ns (sign-off's port
 skew check in the release run of the top, run "Clean-checkout sign-off:
-twelfth build"). The two clocks need no relation between their trees,
+thirteenth build"). The two clocks need no relation between their trees,
 because the block synchronizes each crossing between them.
 
 Port timing
@@ -245,11 +234,11 @@ output more heavily. These values are those of the SDC
 run at 40 ns, and the stream and register ports keep their delays in ns.
 
 The thinnest port path is the ``band_tready`` input into ``u_regs``, with
-+0.587 ns of setup at slow (release run of the top, run "Clean-checkout
-sign-off: twelfth build"). The post-route repair puts a delay cell on any
-``clk`` output port of the top with less than 0.2 ns of hold, and flat
-hold over the whole block is then +0.062 ns at fast (run "Clean-checkout
-sign-off: twelfth build").
++0.231 ns of setup at slow (whole sign-off run of the top, run
+"Clean-checkout sign-off: thirteenth build"). The post-route repair puts a
+delay cell on any ``clk`` output port of the top with less than 0.2 ns of
+hold (20 ports in that run), and flat hold over the whole block is then
++0.015 ns at fast (same run).
 
 Resets and start-up
 -------------------
@@ -306,7 +295,7 @@ and results leave in the order of the patterns.
    * - recorded patterns, 51.2% of masked pixels voting
      - 39,564
      - bench run ``workload`` and sign-off's goal in the release run of
-       the top, run "Clean-checkout sign-off: twelfth build"
+       the top, run "Clean-checkout sign-off: thirteenth build"
    * - every masked pixel voting
      - 57,363
      - bench run ``allvote`` in the same run
@@ -367,17 +356,17 @@ to the pins of the block is not included and adds to these figures.
      - VSS
      - Run
    * - partition
-     - 1.19 mV, 0.099%
-     - 0.94 mV, 0.078%
-     - release run of the partition, "Clean-checkout sign-off: twelfth
-       build"
+     - 1.15 mV, 0.096%
+     - 0.96 mV, 0.080%
+     - release run of the partition, "Clean-checkout sign-off:
+       thirteenth build"
    * - top
-     - 1.60 mV, 0.134%
-     - 1.39 mV, 0.116%
+     - 1.65 mV, 0.137%
+     - 1.75 mV, 0.146%
      - release run of the top, as above
    * - both levels added
      - 0.233%
-     - 0.194%
+     - 0.226%
      - as above
 
 In the same runs, sign-off gives 199.5 mW for the top at the workload,
@@ -427,13 +416,12 @@ chain ends on the first stage of a synchronizer.
      - the ``reg_clk`` side of the register bridge
      - 73
 
-The lengths are those of the run "Clean-checkout sign-off: twelfth build".
-The chains are stitched on the placed flip-flops in each build, and ``make
-scan-shift-part scan-shift-top`` shifted through all 19 on the final
-netlists of that run. The chain list with the scan pins in Hand-off
-reports: power, IR drop, clock trunk and scan chains (section Scan
-chains) is still that of release 1.0.1 (run "Clean-checkout sign-off:
-ninth build"), whose partition chains hold 1,098 or 1,099 flip-flops.
+The lengths are those of the run "Clean-checkout sign-off: thirteenth
+build". The chains are stitched on the placed flip-flops in each build,
+and ``make scan-shift-part scan-shift-top`` shifted through all 19 on the
+final netlists of that run. The chain list with the scan pins is in
+Hand-off reports: power, IR drop, clock trunk and scan chains (section
+Scan chains), of the same run.
 
 The test sequence is:
 
@@ -497,30 +485,29 @@ The following were not checked, or rest on an estimate:
   only, which the flow, sign-off and flat timing pair with the cells'
   fast_1p32V_m40C corner. Hold at fast on paths through an SRAM is
   therefore not checked with the SRAMs at -40 C. The thinnest of these
-  paths is also the thinnest hold of the block, +0.062 ns into the SRAM
-  of accumulator bank 0 of ``u_part0`` in flat timing at fast (run
-  "Clean-checkout sign-off: twelfth build").
+  paths is also the thinnest hold of the partition, +0.015 ns into the
+  SRAM of accumulator bank 1 at fast in its sign-off, and flat timing at
+  fast gives +0.015 ns too (run "Clean-checkout sign-off: thirteenth
+  build").
 * DRC of the top. It runs with the main rules of the kit only,
   because sign-off's release leaves the extra rules out above 10,000
   cells, and takes the partitions and the line buffer as black boxes. The
   partition passes DRC with the extra rules in the run "Clean-checkout
-  sign-off: twelfth build", as in the tenth and ninth builds.
+  sign-off: thirteenth build", as in the twelfth, tenth and ninth builds.
 * Antennas across the partition edge (``antenna_hierarchy`` in
   ``signoff/pending``, a fault of the tool). Sign-off's antenna check reads
   a partition pin's gate and diffusion area from the abstract, but not the
   partition's wire below it, and credits a diode joined on any layer.
   ``make antenna-strict`` stands in for it on the merged GDS. In the run
-  "Clean-checkout sign-off: twelfth build" it fails. It reports 4 gates on
-  2 nets, of which one net is over its ratio of 220 and one lies from 200
-  to 220, and no net reaches the via limit. The worst metal ratio, 235.4
-  on Metal4 (rule ``Ant.b_Metal4``), is at 2 gates at (2,862.4, 1,592.2)
-  um in the top cell, inside ``u_part2`` 15.4 um below its north edge.
-  The net is the top's net into ``u_part2``'s input ``cfg_data[2]``,
-  whose pin goes straight to a hold delay cell with a small input gate,
-  and the diode beside the pin joins the net only through Metal5. It has
-  not been repaired (run record "Clean-checkout sign-off: twelfth build",
-  section Strict antenna deck). In the run "Clean-checkout sign-off:
-  tenth build" the deck passed and reported no gate.
+  "Clean-checkout sign-off: thirteenth build" it passes: 2 gates on 1 net
+  reported, from 200 to 220, worst 201.9 at Metal2, inside ``u_part1``.
+  On that build's first top, routed before the restart, it failed
+  at 351.7 on Metal4 at the input gate of a hold delay cell behind
+  ``u_part1``'s ``grp_data[21]``, whose diodes the legalizer had placed 66
+  and 72 um away in the full rows near the input pins; the twelfth build
+  failed in the same way at 235.4. So the result depends on how the
+  top's wire reaches each pin (run record of the thirteenth build, section
+  Strict antenna deck).
 * Top timing. Sign-off timing of the top reads the partition's abstract
   views, and its figures are estimates. Flat timing reads the partitions'
   netlists and parasitics.
@@ -538,9 +525,9 @@ The following were not checked, or rest on an estimate:
   two TopMetal1 straps, where sign-off's solve at the workload gave
   0.02 mV (run "Clean-checkout sign-off: sixth build"). The project's
   figures are sign-off's (table above).
-* Scan capture. In the scan shift simulation of the run "Clean-checkout
-  sign-off: twelfth build", 44 bits of partition chain 0 read X after the
-  capture pulse. The count depends on the pattern in the chains, and was
+* Scan capture. In the scan shift simulation of the runs "Clean-checkout
+  sign-off: twelfth build" and "thirteenth build", 44 bits of partition
+  chain 0 read X after the capture pulse. The count depends on the pattern in the chains, and was
   35 in the run "Clean-checkout sign-off: tenth build" and 0 in release
   1.0.1 (run "Clean-checkout sign-off: ninth build"). The check passes,
   since it only counts the captured bits. The X bits were traced on the

@@ -399,6 +399,39 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 492,767
      - `clean-checkout-twelfth`_
+   * - 35
+     - hough_part
+     - a781211 (the same database at abf60c2)
+     - thirteenth clean-checkout build, routed; whole run SIGNOFF PASS, 28 checks with the kit's extra DRC rules (run twice); release run (from 2a72f6b) SIGNOFF PASS, 30 checks
+     - +0.046
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 672,500
+     - `clean-checkout-thirteenth`_
+   * - 36
+     - ebsd_hough
+     - a781211
+     - thirteenth clean-checkout build, first top, routed; sign-off clocks failed (clock slew 164 ps at typical against 150), make clock-trunk failed (8.4 um of Metal3), strict antenna deck failed (351.7 against 220); flat timing passed
+     - +0.188
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - not recorded
+     - `clean-checkout-thirteenth`_
+   * - 37
+     - ebsd_hough
+     - abf60c2
+     - thirteenth clean-checkout build, top rebuilt from its clock tree; whole run SIGNOFF PASS, 31 checks; release run (from 6dcc6ef) SIGNOFF PASS, 32 checks; every own check passed
+     - +0.231
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 493,038
+     - `clean-checkout-thirteenth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -426,3 +459,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-ninth: clean-checkout-ninth.rst
 .. _clean-checkout-tenth: clean-checkout-tenth.rst
 .. _clean-checkout-twelfth: clean-checkout-twelfth.rst
+.. _clean-checkout-thirteenth: clean-checkout-thirteenth.rst
