@@ -70,8 +70,14 @@ if {$nets > 0} {
     trunk_add_patches $net
     lappend trunks $name $shapes
   }
+  # the repair may already have taken up a violator's wire (a segmentation
+  # fault in dbWire_destroy on the top of a trial with diodes beside the
+  # partition's input gates)
   foreach name $released {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
   utl::info FLW 115 "[llength $released] clock trunk nets over an antenna rule to be routed again with their diodes: $released"
   detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_drc.rpt -droute_end_iter 10 -verbose 1
