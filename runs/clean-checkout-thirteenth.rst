@@ -225,7 +225,66 @@ On the top rebuilt at abf60c2 the deck passed::
 The partition is the same; the top's route into ``u_part1``'s
 ``grp_data[21]`` changed with the rebuild and no longer puts the gate over
 its ratio. The diodes still lie where the legalizer put them, so this
-pass rests on the top's wire, and the cause is open.
+pass rests on the top's wire, and the cause is open (section Trial).
+
+Trial of a diode placed in a free place beside its gate
+-------------------------------------------------------
+
+After the build, a change to ``flow/hough_part/input_diodes.tcl``, kept
+off the release line (commit 8ca1653 on the branch
+``input-diodes-trial``, not merged), places each diode
+in a free place of its gate's row or of a row near it, within 6 um of the
+gate's pin, with filler cells counted as free. Where none is free, a gate
+that holds no state moves with its diode, side by side, to the nearest
+free place for both within 60 um, and a register keeps its place and
+leaves its diode to the legalizer. The three callers (before and after
+the global route's repairs, and in the post-route repair, where no cell
+but the diode moves) use it.
+
+Run on the build's partition databases in a session of its own:
+
+* on ``4_cts.odb``, as the step before the global route: 112 diodes, 107
+  in a free place within 6 um (89 with their gate moved beside them), 5
+  left to the legalizer; farthest 9.4 um from its gate after
+  legalization (the build: 68.0 um);
+* on ``5_1_grt.odb``, as the step after its repairs: 95 diodes, 80 in a
+  free place (80 with their gate moved), 15 to the legalizer; farthest
+  14.5 um (the build: 94.5 um).
+
+The partition was then rebuilt with it from its global route, in a copy
+of the build (clone of abf60c2 with the change applied, ``make -j 2
+ebsd_hough-final NUM_CORES=6``): the step before the global route placed
+its 112 diodes as above, the hold repair then left 2 gates of input nets
+without a diode within 20 um, and the step after it placed both beside
+their gates (farthest 4.4 um). The post-route repair found a hold miss of
+-0.005 ns in both modes (setup +0.053 ns func), added 13 cells and put no
+new gate on an input net. Over the 112 gates on input pins' nets of the
+routed partition the nearest diode of the net lies a median 4.4 um away
+(the build: 42.7 um), 27 beyond 5 um and none beyond 20 um (farthest
+19.3 um).
+
+The top was then rebuilt on this partition (from its synthesis, since
+the partition's views had changed). Its route stage's antenna session
+stopped with signal 11 in ``dbWire_destroy``: ``repair_antennas`` had put
+a diode on ``clknet_1_0_3_clk``, the trunk into ``u_part1``'s clock pin,
+and taken up its wire, and the session then destroyed the missing wire.
+With the check of commit 0acc8c5 the session routed that trunk again with
+its diode and left 0 nets over a rule. The post-route repair then found
+20 misses in func, added 12 cells, and
+``flow/trunk_lift.tcl`` found 3 trunks with wire below Metal4 beyond pin
+access (``clknet_1_0_3_clk``, ``clknet_6_13_0_clk_regs``,
+``clknet_3_2_2_clk_regs``). It routed them again on Metal4 and Metal5
+with 0 router violations, but ``clknet_1_0_3_clk`` came out open, and
+the stage stopped with FLW-0137. So the trial has no routed top and no
+strict-deck result. Two causes stand out and were not traced further:
+the antenna session routes a trunk with a new diode again as an ordinary
+net, on any layer, so the route stage can itself leave trunk wire below
+Metal4; and a trunk with a diode or a partition's clock pin among its
+pins may not be reachable with vias stacked from Metal4 alone. Until
+``flow/trunk_lift.tcl`` is mended for that, the change stays off the
+release line.
+
+
 
 Release runs
 ------------
@@ -323,6 +382,7 @@ What was not done
 * The cause of the strict antenna miss on the first top, the diodes far
   from the partition's input gates, is in the release layout too; the
   release top passes the deck because its wire into that pin changed.
+  The fix tried after the build (section Trial) is not merged.
 * Cell counts by unit (``make unit-cells``) were not run on this build;
   the plan's section Cell count by unit stays the twelfth build's.
 * The partition's hold at fast fell to +0.015 ns; its cause was not

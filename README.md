@@ -27,7 +27,9 @@ insertion delay and skew, clock trunk layers, width and double spacing, the stri
 chains, the four-state reset simulations, utilization, hold share and channels. The release runs (`signoff run --release`,
 the locked limits compared) gave **SIGNOFF PASS** for `hough_part` (30 checks) and `ebsd_hough` (32 checks), and `make handoff`
 wrote the views from it. Release 1.1 carries the mended register bridge (section Release 1.1). Releases 1.0.1 (commit
-6549f3b) and 1.0 (commit 6dd6767) stay buildable.
+6549f3b) and 1.0 (commit 6dd6767) stay buildable. The commits after 6dcc6ef change records and documents, and the route
+stage's antenna session (commit 0acc8c5, a guard against a crash that the release layout never met); no clean-checkout
+build has run on 0acc8c5.
 
 One row stands in `signoff/pending`: `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
 partition's wire behind a partition pin, so `make antenna-strict` stands in for it. It runs a stricter copy of the kit's
@@ -221,7 +223,15 @@ Weaknesses that stand:
 * The diodes beside the partition's input gates lie a median 42.7 um from their gates in this layout (8 of 112 within
   5 um), since the rows near the input pins are 90% full, and the router joined some through Metal4. The strict deck
   passes on the release top (worst 201.9), but on the build's first top one partition input read 351.7 at Metal4. The
-  deck's result therefore depends on how the top's wire reaches each pin.
+  deck's result therefore depends on how the top's wire reaches each pin. A change that puts each diode in a free place
+  within 6 um of its gate (median 4.4 um on the partition) is kept off the release line, on the branch
+  `input-diodes-trial` (commit 8ca1653): the top rebuilt on that partition stopped in its post-route repair (next item).
+* `flow/trunk_lift.tcl` stops the build (FLW-0137) when a trunk that it routes again on Metal4 and Metal5 alone comes out
+  open. In that trial it did so on the trunk into `u_part1`'s clock pin, which the route stage's antenna session had
+  routed again with a new diode as an ordinary net, on any layer. The release build did not reach that step with a trunk
+  to route (run record "Clean-checkout sign-off: thirteenth build", section Trial).
+* In the route stage's antenna session, a trunk over a rule whose wire `repair_antennas` had taken up crashed the session
+  (signal 11) until commit 0acc8c5, which comes after the release; the release layout never took that path.
 * The thinnest hold is +0.015 ns, into an accumulator SRAM at the fast corner, where the kit's SRAM view is at -55 C
   against -40 C for the cells; flat timing gives the same +0.015 ns.
 * The top's DRC at a release leaves out the kit's extra rules (over 10,000 cells); the partition passes them.
