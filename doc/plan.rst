@@ -1331,7 +1331,13 @@ Metal4, so a deck that credits a diode only from the layer that joins it
 does not count that diode against a Metal4 ratio. The partition therefore
 places a diode of its own beside each gate that an input drives, before
 its own global route (``flow/hough_part/input_antennas.tcl``, 112 diodes),
-and the router joins it on the lower layers. Sign-off's antenna check
+and again after that route's repairs and in the post-route repair beside
+each gate of an input pin's net with no diode of the net within 20 um
+(``flow/hough_part/post_global_route.tcl``, ``flow/eco.tcl``), since the
+hold repair puts delay cells behind the pins. The router joins a diode
+beside its gate on the lower layers; where the legalizer has to put it
+far away, in the full rows near the pins, it may join through Metal4
+(run record "Clean-checkout sign-off: thirteenth build"). Sign-off's antenna check
 credits a diode joined on any layer and cannot see through the abstract's
 wire, so ``make antenna-strict`` runs a stricter copy of the kit's deck on
 the merged top GDS, with a ratio of up to 220 allowed (the deck's 200 and
