@@ -14,7 +14,7 @@ CHANNELS_ODB ?= $(CHECKS_TOP)/3_place.odb
 # a missing database fails the check instead of rebuilding the level.
 .PHONY: checks checks-fails
 checks: reset-xsim reset-xsim-rtl utilization hold-share hold-share-top partition-channels
-checks-fails: reset-xsim-fails utilization-fails hold-share-fails partition-channels-fails clock-trunk-fails \
+checks-fails: reset-xsim-fails utilization-fails hold-share-fails partition-channels-fails clock-trunk-fails macro-edges-fails \
   clock-trunk-spacing-fails
 
 # four-state reset simulation
@@ -148,3 +148,30 @@ antenna-strict-fails:
 	! python3 scripts/antenna_strict.py --draw-unprotected-gate --topcell unprotected_gate \
 	  --work build/antenna-strict-fails > build/antenna-strict-fails/run.log 2>&1
 	grep 'antenna_strict: FAIL, violations: 1,' build/antenna-strict-fails/run.log
+
+# the kit's main and extra rules along every macro's edges, with the macros'
+# own layout in (sign-off's deck run takes the kit's memories as black boxes)
+MACRO_EDGES_PART_GDS ?= $(CHECKS_PART)/6_final.gds
+MACRO_EDGES_TOP_GDS ?= $(CHECKS_TOP)/6_final.gds
+MACRO_EDGES_THREADS ?= 4
+
+.PHONY: macro-edges macro-edges-part macro-edges-top macro-edges-fails
+macro-edges: macro-edges-part macro-edges-top
+
+macro-edges-part:
+	python3 scripts/macro_edges.py $(MACRO_EDGES_PART_GDS) --topcell hough_part --threads $(MACRO_EDGES_THREADS) \
+	  --work $(CHECKS_BUILD)/macro_edges_part
+
+macro-edges-top:
+	python3 scripts/macro_edges.py $(MACRO_EDGES_TOP_GDS) --topcell ebsd_hough --threads $(MACRO_EDGES_THREADS) \
+	  --work $(CHECKS_BUILD)/macro_edges_top
+
+# two banks abutted at their north edges must fail on NWell and Metal2
+# spacing, as the partition stood them before the gap between banks 1 and 2
+macro-edges-fails:
+	mkdir -p $(CHECKS_BUILD)/macro_edges_fails
+	! python3 scripts/macro_edges.py --draw-banks 0 --topcell BANKS --threads $(MACRO_EDGES_THREADS) \
+	  --work $(CHECKS_BUILD)/macro_edges_fails > $(CHECKS_BUILD)/macro_edges_fails/run.log 2>&1
+	grep 'macro_edges: NW.b: 4 markers' $(CHECKS_BUILD)/macro_edges_fails/run.log
+	grep 'macro_edges: M2.b: [0-9]* markers' $(CHECKS_BUILD)/macro_edges_fails/run.log
+	grep 'macro_edges: FAIL, [0-9]* markers of 2 rules' $(CHECKS_BUILD)/macro_edges_fails/run.log

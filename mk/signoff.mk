@@ -28,5 +28,5 @@ signoff-top: ebsd_hough-final signoff-part
 	signoff run signoff/ebsd_hough.toml -j $(SIGNOFF_TOP_JOBS) --record --out $(SIGNOFF_OUT)/ebsd_hough | tee build/signoff-ebsd_hough.log
 
 signoff-own: ebsd_hough-final
-	$(MAKE) --no-print-directory -k checks flat-timing scan-shift-part scan-shift-top clock-trunk antenna-strict \
+	$(MAKE) --no-print-directory -k checks flat-timing scan-shift-part scan-shift-top clock-trunk antenna-strict macro-edges \
 	  UTILIZATION_ODB=$(SIGNOFF_PART_DB) HOLD_ODB=$(SIGNOFF_PART_DB) CHANNELS_ODB=$(SIGNOFF_TOP_DB)

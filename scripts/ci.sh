@@ -56,6 +56,10 @@ step early-top signoff run signoff/ebsd_hough.toml --early build/ebsd_hough/resu
 # so that the RTL stays readable by Icarus
 step reset-xsim-rtl make reset-xsim-rtl CHECKS_TOP=build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/ci CHECKS_BUILD=build/ci/checks
 
+# the kit's main and extra rules along the macros' edges must fail on two
+# banks abutted at their north edges
+step macro-edges-fault make macro-edges-fails CHECKS_BUILD=build/ci/checks
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [[ $failed == 0 ]]
