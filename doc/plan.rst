@@ -682,9 +682,15 @@ would have held the placed cells and banks at about 64%.
 
 The four banks stand in one column on the partition's west edge. In the
 LEF the signal pins lie on the south edge (Metal2) and the supply pins are
-vertical Metal4 stripes across the macro. The two channels take what the
-core height leaves after four banks, each rounded down to whole rows:
-(1,583.82 - 4 * 219.77) / 2 = 352.4 um, so 93 rows of 3.78 um, 351.5 um.
+vertical Metal4 stripes across the macro. Banks 1 and 2 face each other
+with their north edges, one row height (3.78 um) apart: the memory's
+layout takes its NWell to that edge and its Metal2 to 0.03 um of it, so
+abutted banks break the kit's NW.b (0.62 um) and M2.b (0.21 um), and
+sign-off's deck run, which takes the memories as black boxes, does not
+show it (``make macro-edges``). The two channels take
+what the core height leaves after four banks and the gap, each rounded
+down to whole rows: (1,564.92 - 4 * 219.77 - 3.78) / 2 = 341.0 um, so 90
+rows of 3.78 um, 340.2 um.
 
 .. list-table::
    :header-rows: 1
@@ -695,27 +701,31 @@ core height leaves after four banks, each rounded down to whole rows:
      - Orientation
      - Pin edge
    * - ``u_bank0``
-     - (5.28, 7.56)
+     - (5.36, 7.56)
      - MX
      - north, facing channel 1
    * - channel 1
      -
      -
-     - 351.5 um, read registers, forwarding and adders of banks 0 and 1
+     - 340.2 um, read registers, forwarding and adders of banks 0 and 1
    * - ``u_bank1``
-     - (5.28, 578.87)
+     - (5.36, 567.53)
      - R0
      - south, facing channel 1
+   * - gap
+     -
+     -
+     - 3.78 um, no row
    * - ``u_bank2``
-     - (5.28, 798.64)
+     - (5.36, 791.08)
      - MX
      - north, facing channel 2
    * - channel 2
      -
      -
-     - 351.5 um, the same for banks 2 and 3
+     - 340.2 um, the same for banks 2 and 3
    * - ``u_bank3``
-     - (5.28, 1,369.95)
+     - (5.36, 1,351.05)
      - R0
      - south, facing channel 2
 
