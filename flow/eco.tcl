@@ -278,6 +278,20 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# New and resized cells, the only ones that the legalizer moved, listed for
+# the second session
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moved $name
+  }
+}
+utl::info FLW 148 "eco: [llength $moved] new or resized cells"
+set out [open $::env(RESULTS_DIR)/5_4_eco.cells w]
+puts $out [join $moved "\n"]
+close $out
+
 # Changed nets lose their wires and are listed for the second session.
 set after [eco_net_state $block]
 set changed {}

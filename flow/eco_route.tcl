@@ -32,25 +32,34 @@ foreach name [split $changed "\n"] {
   dict set changed_nets $name 1
 }
 
-# cells on changed nets, in 10 um bins
+# new and resized cells (flow/eco.tcl), in 10 um bins
 # A held wire on Metal1 or Metal2 over a new or moved cell can leave its
 # pins no access (18 Metal2 shorts that the router could not mend in a
-# trial), so a trunk with such wires over the cells of changed nets is
-# routed again instead, on its first guides.
+# trial), so a trunk with such wires over those cells is routed again
+# instead, on its first guides. Cells that the legalizer held in place are
+# left out, though their nets may have changed (a trunk's own leaf buffer
+# whose output net the repair changed, say): a trunk routed again among the
+# routed nets can join two of its pins on Metal2, which a pass on Metal4
+# and Metal5 alone (flow/trunk_lift.tcl) does not take back off.
+set in [open $::env(RESULTS_DIR)/5_4_eco.cells]
+set moved [split [string trim [read $in]] "\n"]
+close $in
 set bin 10000
 set margin 500
 set cell_bins [dict create]
-dict for {name -} $changed_nets {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {![[[$iterm getInst] getMaster] isCore]} continue
-    set box [[$iterm getInst] getBBox]
-    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    lassign $cell x1 y1 x2 y2
-    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-        dict lappend cell_bins "$i $j" $cell
-      }
+foreach name $moved {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 149 "eco: new or resized cell $name is not in the design"
+  }
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $cell x1 y1 x2 y2
+  for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+    for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+      dict lappend cell_bins "$i $j" $cell
     }
   }
 }

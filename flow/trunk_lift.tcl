@@ -42,6 +42,10 @@ proc trunk_stray_nets {block reach} {
       }
       if {!$near} {
         lappend stray [$net getName]
+        set dbu [$block getDbUnitsPerMicron]
+        utl::info FLW 141 "eco: [$net getName] has [$layer getName] wire from\
+          ([expr {double($x1) / $dbu}], [expr {double($y1) / $dbu}]) to ([expr {double($x2) / $dbu}], [expr {double($y2) / $dbu}]) um\
+          beyond pin access"
         break
       }
     }
@@ -90,6 +94,8 @@ if {[llength $lifted] == 0} {
   }
   set left [trunk_stray_nets $block $lift_reach]
   if {[llength $left]} {
+    # kept for a look at the trunks that failed
+    write_db $::env(RESULTS_DIR)/5_5_eco_trunk_lift_failed.odb
     utl::error FLW 138 "eco: clock trunks still below Metal4 beyond pin access: $left"
   }
 }
