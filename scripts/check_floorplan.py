@@ -34,6 +34,19 @@ def note(message):
     print(f"ok: {message}")
 
 
+def kit_rule(name):
+    """A value of the kit's DRC rule table, or None."""
+    path = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                        "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json")
+    try:
+        with open(path) as source:
+            text = source.read()
+    except OSError:
+        return None
+    found = re.search(r'"%s"\s*:\s*([0-9.]+)' % re.escape(name), text)
+    return float(found.group(1)) if found else None
+
+
 def um(value):
     return value / block.getDbUnitsPerMicron()
 
@@ -227,8 +240,19 @@ def check_partition():
     for lower, upper in ((0, 1), (1, 2), (2, 3)):
         if boxes[upper][1] < boxes[lower][3] - 0.01:
             fail(f"bank {upper} is not above bank {lower}")
-    if boxes[2][1] - boxes[1][3] > 0.01:
-        fail("banks 1 and 2 do not stand back to back")
+    # Banks 1 and 2 face each other with their north edges, to which the
+    # memory's layout takes its NWell: they stand at least the kit's NWell
+    # space apart, and close enough that the row halo leaves no row between.
+    gap = boxes[2][1] - boxes[1][3]
+    nwell_space = kit_rule("NW_b")
+    if nwell_space is None:
+        fail("the kit's NW_b value could not be read")
+    elif gap < nwell_space - 0.001:
+        fail(f"banks 1 and 2 stand {gap:.2f} um apart, under the kit's NWell space of {nwell_space:g} um (NW.b)")
+    elif gap >= 2 * halo_y:
+        fail(f"banks 1 and 2 stand {gap:.2f} um apart, room for a row beside the {halo_y:g} um halo")
+    else:
+        note(f"banks 1 and 2 stand {gap:.2f} um apart (kit's NW.b {nwell_space:g} um)")
     for lower, upper in ((0, 1), (2, 3)):
         channel = boxes[upper][1] - boxes[lower][3]
         if channel < 2 * halo_y:
