@@ -11,17 +11,19 @@ times, and the block holds 17 SRAMs. The background-flattening block of
 the chip fills the north-east notch of the outline and feeds the pixel
 stream across the vertical edge of the notch.
 
-These notes describe release 1.1 (commit 6dcc6ef), the signed-off
-release. Its layout is that of the thirteenth clean-checkout build, which
-is the layout of commit abf60c2 (run "Clean-checkout sign-off: thirteenth
-build"). Each figure names the run that produced it; a few still come from
-the twelfth build (commit 0d4ad7b), which has the same RTL but for the
-register bridge, the same outline and pins, and a flow that differs in
-the clock-sink step, the partition's input diodes and the post-route
-repair's trunks. In the thirteenth build both levels gave SIGNOFF PASS in
-their whole sign-off runs (28 checks for the partition, with the kit's
-extra DRC rules, and 31 for the top) and in their release runs (30 and
-32), and every check of the project's own passed.
+These notes describe release 1.1.1 (commit REL_COMMIT), the signed-off
+release. Its layout is that of the bank-gap build (run "Bank gap"). It
+replaces release 1.1 (commit 6dcc6ef), whose partition layout breaks the
+kit's NW.b and M2.b where accumulator banks 1 and 2 abut, four times in
+the top's GDS; release 1.1's GDS should not be used. Release 1.1.1 has
+release 1.1's RTL, outline, pins and constraints, so the sections below
+hold for both but where they give a figure. Each figure names the run
+that produced it; figures of release 1.1's thirteenth clean-checkout
+build (run "Clean-checkout sign-off: thirteenth build") and of the twelfth
+(commit 0d4ad7b) are named as such. In the bank-gap build both levels gave
+SIGNOFF PASS in their whole sign-off runs (29 checks for the partition,
+with the kit's extra DRC rules, and 31 for the top) and in their release
+runs (30 and 32), and every check of the project's own passed.
 What is seen
 at the ports and registers is specified in Interface, and the structure
 in Plan.
@@ -485,23 +487,35 @@ The following were not checked, or rest on an estimate:
   only, which the flow, sign-off and flat timing pair with the cells'
   fast_1p32V_m40C corner. Hold at fast on paths through an SRAM is
   therefore not checked with the SRAMs at -40 C. The thinnest of these
-  paths is also the thinnest hold of the partition, +0.015 ns into the
-  SRAM of accumulator bank 1 at fast in its sign-off, and flat timing at
-  fast gives +0.015 ns too (run "Clean-checkout sign-off: thirteenth
-  build").
+  paths is also the thinnest hold of the partition, +0.067 ns into the
+  SRAM of accumulator bank 3 at fast in its sign-off (run "Bank gap";
+  +0.015 ns into bank 1 in release 1.1).
+* DRC beside the memories. Sign-off's deck run takes the kit's memories
+  as black boxes, and at the top the partitions as well, so the kit's
+  rules between a memory's own layers and what stands beside it are not
+  judged there (``macro_edges`` in ``signoff/pending``, a gap of the
+  tool). ``make macro-edges`` runs the kit's main and extra rules on strips
+  6 um wide cut along every edge of every memory and partition, with the
+  memories' layout in. In the partition of release 1.1 it fails: banks 1
+  and 2 abut, and the memory's NWell and Metal2 reach that edge, which
+  breaks NW.b (4 markers) and M2.b (1,034 markers) along y = 787.3 um in
+  each partition, so four times at the top. The bank-gap build stands the
+  banks 3.78 um apart and passes at both levels (run record "Bank gap").
 * DRC of the top. It runs with the main rules of the kit only,
   because sign-off's release leaves the extra rules out above 10,000
   cells, and takes the partitions and the line buffer as black boxes. The
-  partition passes DRC with the extra rules in the run "Clean-checkout
-  sign-off: thirteenth build", as in the twelfth, tenth and ninth builds.
+  partition passes DRC with the extra rules in the run "Bank gap", as in
+  the thirteenth, twelfth, tenth and ninth builds; ``make macro-edges``
+  runs the main and extra rules along every macro's edges in the top's
+  GDS.
 * Antennas across the partition edge (``antenna_hierarchy`` in
   ``signoff/pending``, a fault of the tool). Sign-off's antenna check reads
   a partition pin's gate and diffusion area from the abstract, but not the
   partition's wire below it, and credits a diode joined on any layer.
   ``make antenna-strict`` stands in for it on the merged GDS. In the run
-  "Clean-checkout sign-off: thirteenth build" it passes: 2 gates on 1 net
-  reported, from 200 to 220, worst 201.9 at Metal2, inside ``u_part1``.
-  On that build's first top, routed before the restart, it failed
+  "Bank gap" it passes: 2 gates on 1 net reported, from 200 to 220, worst
+  202.4 at Metal4, inside a partition; in the run "Clean-checkout sign-off:
+  thirteenth build" worst 201.9 at Metal2. On that build's first top, routed before the restart, it failed
   at 351.7 on Metal4 at the input gate of a hold delay cell behind
   ``u_part1``'s ``grp_data[21]``, whose diodes the legalizer had placed 66
   and 72 um away in the full rows near the input pins; the twelfth build

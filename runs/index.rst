@@ -432,6 +432,50 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 493,038
      - `clean-checkout-thirteenth`_
+   * - 38
+     - hough_part
+     - 09ceedb
+     - first build on a new machine, routed; ``make macro-edges`` FAIL (NW.b 4, M2.b 1,034 markers where banks 1 and 2 abut); the top not built
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - `bank-gap`_
+   * - 39
+     - hough_part
+     - c813c6a (the same database at 8b4d1b2)
+     - bank-gap build, routed; whole run SIGNOFF PASS, 29 checks with the kit's extra DRC rules; ``make macro-edges`` PASS
+     - +0.056
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 670,305
+     - `bank-gap`_
+   * - 40
+     - ebsd_hough
+     - c813c6a
+     - bank-gap build, first top; stopped in the post-route repair (FLW-0138, a reg_clk trunk on Metal2 between two leaf pins)
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - `bank-gap`_
+   * - 41
+     - ebsd_hough
+     - 8b4d1b2
+     - bank-gap build, top from its post-route repair; whole run SIGNOFF PASS, 31 checks; every own check passed
+     - +0.307
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 494,411
+     - `bank-gap`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -460,3 +504,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-tenth: clean-checkout-tenth.rst
 .. _clean-checkout-twelfth: clean-checkout-twelfth.rst
 .. _clean-checkout-thirteenth: clean-checkout-thirteenth.rst
+.. _bank-gap: bank-gap.rst

@@ -3,6 +3,7 @@ import fnmatch
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -98,7 +99,7 @@ found = {}
 
 
 def macros_in(cell):
-    """Macros below a cell, as (name, outline in the cell's units)."""
+    """Macros below a cell, and those inside a macro that is not a kit memory, as (name, outline in the cell's units)."""
     if cell.cell_index() in found:
         return found[cell.cell_index()]
     inside = []
@@ -108,11 +109,15 @@ def macros_in(cell):
             outline = child.bbox_per_layer(boundary) if boundary is not None else db.Box()
             if outline.empty():
                 outline = child.bbox()
-            below = [(child.name, outline)]
+            # a hardened block holds macros of its own; a kit memory's cells are its own layout
+            inner = [] if fnmatch.fnmatchcase(child.name, "RM_IHPSG13_*") else macros_in(child)
+            below = [(child.name, outline)] + inner
         elif standard.match(child.name):
             continue
         else:
             below = macros_in(child)
+        if not below:
+            continue
         for place in instance.cell_inst.each_cplx_trans():
             inside += [(name, place * outline) for name, outline in below]
     found[cell.cell_index()] = inside
@@ -160,17 +165,26 @@ command = [
 ]
 log = os.path.join(args.work, "run_drc.log")
 print(f"macro_edges: {' '.join(command)}", flush=True)
-try:
-    with open(log, "w") as output:
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout, cwd=args.work)
-except subprocess.TimeoutExpired:
-    fail(f"the kit's deck did not finish within {args.timeout} s (log {log})")
+# The deck runs in a process group of its own, so that a time-out or a
+# stop of this script ends KLayout too.
+signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(128 + number))
+with open(log, "w") as output:
+    process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, cwd=args.work, start_new_session=True)
+    try:
+        returncode = process.wait(timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.wait()
+        fail(f"the kit's deck did not finish within {args.timeout} s (log {log})")
+    except BaseException:
+        os.killpg(process.pid, signal.SIGTERM)
+        raise
 with open(log) as source:
     text = source.read()
 if "Traceback" in text:
     fail(f"the kit's deck stopped with an error (log {log})")
-if result.returncode not in (0, 1):
-    fail(f"the kit's deck exited with {result.returncode} (log {log})")
+if returncode not in (0, 1):
+    fail(f"the kit's deck exited with {returncode} (log {log})")
 report = os.path.join(run_dir, "macro_edges_MACRO_EDGES_full.lyrdb")
 if not os.access(report, os.R_OK):
     fail(f"the kit's deck wrote no merged report of its main and extra rules ({report}, log {log})")

@@ -17,66 +17,79 @@ its cells and the clock trunk.
 
 ## Status
 
-Release 1.1 (commit 6dcc6ef) is the signed-off release. Its layout is that of the thirteenth clean-checkout build (run
-record "Clean-checkout sign-off: thirteenth build"): `make -j 3 signoff NUM_CORES=6` from a fresh clone of a781211, stopped
-after its first top failed three checks, then brought to abf60c2 by a fast-forward pull and run again; that run ended
-`make signoff: 137 min, passed`. `make` found every partition stage up to date or gave it the same database again, and
-rebuilt the top from its clock tree. Commits abf60c2 to 6dcc6ef change documents and records only. Sign-off's whole runs gave **SIGNOFF PASS** at both levels (`hough_part` 28
-checks, with the kit's extra DRC rules; `ebsd_hough` 31), and every own check passed on that layout: flat timing,
-insertion delay and skew, clock trunk layers, width and double spacing, the strict antenna deck, scan shift through all 19
-chains, the four-state reset simulations, utilization, hold share and channels. The release runs (`signoff run --release`,
-the locked limits compared) gave **SIGNOFF PASS** for `hough_part` (30 checks) and `ebsd_hough` (32 checks), and `make handoff`
-wrote the views from it. Release 1.1 carries the mended register bridge (section Release 1.1). Releases 1.0.1 (commit
-6549f3b) and 1.0 (commit 6dd6767) stay buildable. The commits after 6dcc6ef change records and documents, and the route
-stage's antenna session (commit 0acc8c5, a guard against a crash that the release layout never met); no clean-checkout
-build has run on 0acc8c5.
+Release 1.1.1 (commit REL_COMMIT) is the signed-off release. It replaces release 1.1, whose partition layout breaks two of
+the kit's rules that sign-off does not judge: accumulator banks 1 and 2 abut there, and the memory's NWell reaches that
+edge and its Metal2 comes to 0.03 um of it, so NW.b (NWell space, 0.62 um) and M2.b (Metal2 space, 0.21 um) fail along
+the shared edge, in each of the four partitions of the top. Release 1.1's GDS should not be used. Release 1.1.1 stands
+the banks one row height (3.78 um) apart; its RTL, outline and pins are release 1.1's (section Release 1.1.1).
 
-One row stands in `signoff/pending`: `antenna_hierarchy`, a gap of the tool. Sign-off's antenna check cannot see the
-partition's wire behind a partition pin, so `make antenna-strict` stands in for it. It runs a stricter copy of the kit's
-antenna deck, made at run time, on the merged top GDS, which credits a diode or driver to a gate only from the layer that
-joins them; a net fails above a cumulative metal ratio of 220 (the deck's 200 plus 10%), at a cumulative via ratio of 20,
-or on any other antenna rule. On the release 1.1 layout it passes (worst 201.9 at Metal2, no net over 220). It failed on
-the first top of the same build (351.7 at Metal4), section Release 1.1.
+Its layout is that of the bank-gap build (run record "Bank gap"), made on this machine from an empty `build/` at
+`NUM_CORES=6`: the partition with the floorplan of c813c6a, the top after the post-route repair of 8b4d1b2, which gave
+the partition the same database again. Sign-off's whole runs gave **SIGNOFF PASS** at both levels (`hough_part` 29
+checks, with the kit's extra DRC rules; `ebsd_hough` 31), and every own check passed on that layout: flat timing,
+insertion delay and skew, clock trunk layers, width and double spacing, the strict antenna deck, the kit's rules along
+the macros' edges, scan shift through all 19 chains, the four-state reset simulations, utilization, hold share and
+channels. These ran as the steps of `make signoff`, not as one uninterrupted `make signoff` (the record says how). The
+release runs (`signoff run --release`, the locked limits compared) gave **SIGNOFF PASS** for `hough_part` (30 checks) and
+`ebsd_hough` (32 checks), made from a clone of c9bb71d, and `make handoff` wrote the views from it (24 files, the
+partition's Liberty and LEF equal to the views that the top read). The commits after c9bb71d change
+`scripts/macro_edges.py` (an own check, which no stage reads), records and documents. Releases 1.1 (commit 6dcc6ef), 1.0.1 (commit 6549f3b) and 1.0 (commit 6dd6767) stay buildable.
+
+Two rows stand in `signoff/pending`, both gaps of the tool:
+
+* `macro_edges`: sign-off's drc takes the kit's memories as black boxes, and at the top the partitions as well, so the
+  kit's rules between a memory's own layers and what stands beside it are not judged; it passed release 1.1's layout.
+  `make macro-edges` stands in for it (`scripts/macro_edges.py`): it cuts strips 6 um wide along every edge of every
+  memory and partition out of the final GDS, with the memories' layout in, and runs the kit's main and extra rules on
+  them through the kit's `run_drc.py` (density left out). Markers wholly within 1 um of the cut's border, where shapes
+  are clipped, are counted apart and do not fail it, so it judges 2 um to either side of each edge; rules that reach
+  farther, such as the latch-up distances, see only the strip. On the partition of 09ceedb (release 1.1's floorplan) it
+  fails with NW.b 4 and M2.b 1,034 markers along y = 787.3 um; on release 1.1.1 it passes at both levels.
+* `antenna_hierarchy`: sign-off's antenna check cannot see the partition's wire behind a partition pin, so `make
+  antenna-strict` stands in for it. It runs a stricter copy of the kit's antenna deck, made at run time, on the merged
+  top GDS, which credits a diode or driver to a gate only from the layer that joins them; a net fails above a cumulative
+  metal ratio of 220 (the deck's 200 plus 10%), at a cumulative via ratio of 20, or on any other antenna rule. On the
+  release 1.1.1 layout it passes (worst 202.4 at Metal4, no net over 220).
 
 ## Targets
 
-Each figure is of the layout of the thirteenth clean-checkout build (release 1.1, run record "Clean-checkout sign-off:
-thirteenth build"). Sign-off figures are from the release runs of commit 6dcc6ef on that layout (the partition's from its
-release run at 2a72f6b, which differs from 6dcc6ef in `runs/signoff.csv` alone), the own checks from its `make signoff`,
-unless a row names another run. Figures of the top that rest on the partition's timing views are estimates; flat timing
-reads the partitions' own netlists and parasitics.
+Each figure is of the release 1.1.1 layout (the bank-gap build, run record "Bank gap"). Sign-off figures are from the
+whole runs of that build, which the release runs repeat (their own mutant runs aside), the own checks from the steps of
+`make signoff` on it, unless a row names another run. Figures of the top that rest on the partition's timing views are
+estimates; flat timing reads the partitions' own netlists and parasitics.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup / hold, sign-off | >= 0 | +0.046 ns (SRAM read into `g_bank[0]`) / +0.015 ns (into an SRAM, fast corner) | `signoff run --release` |
-| Top setup / hold, sign-off | >= 0 | +0.231 ns (`band_tready` port to `u_regs`) / +0.054 ns (`u_sorter` into `u_broadcast`'s scan input, fast corner) (on the partition's views) | `signoff run --release` |
-| Flat setup / hold across the hierarchy, at sign-off's RC corners | >= 0 | slow +0.046 / +0.144 ns, fast +3.190 / +0.015 ns | `make flat-timing` in `make signoff` |
-| Clock insertion delay, flat | <= 5.1 ns | `clk` 3.889 ns slow, 1.785 ns fast; `reg_clk` 0.745 / 0.325 ns | as above |
-| Clock skew, flat, every register and SRAM clock pin | <= 0.7 ns | `clk` 0.585 ns slow, 0.301 ns fast; `reg_clk` 0.047 / 0.023 ns | as above |
-| Clock trunk below Metal4 beyond pin access | 0 | 0 um at both levels (435 and 355 trunk nets, all with the trunk rule) | `make clock-trunk` |
-| Clock trunk double spacing on Metal4 and Metal5 beyond pin access | >= 0.42 um (the trunk rule's) | 0 segments under the rule at both levels; closest partition 0.440 um (Metal4 and Metal5), top 0.440 um (Metal4) and 0.435 um (Metal5) | `make clock-trunk` (`scripts/clock_trunk_spacing.py`) |
-| Clock slew at typical | <= 150 ps | partition 47.8 ps; top 48.0 ps | sign-off clocks |
-| Max transition, data | 1.2 ns (Liberty's where lower) | met at both levels; closest: top 1.131 ns (`u_peak_return`) | sign-off electrical |
-| Max capacitance | Liberty's | met at both levels; worst partition 50.52 fF (limit 64 fF) | as above |
-| Partition utilization, routed | 52% | 51.9% | `make utilization` |
-| Hold-buffer share of cell area | <= 10% | partition 5.07%, top 1.89% | `make hold-share hold-share-top` |
+| Partition setup / hold, sign-off | >= 0 | +0.056 ns (SRAM read into `g_bank[1]`) / +0.067 ns (into an SRAM of `g_bank[3]`, fast corner) | sign-off slack |
+| Top setup / hold, sign-off | >= 0 | +0.307 ns (`band_tready` port to `u_band_out`) / +0.059 ns (`u_sorter` into `u_broadcast`'s scan input, fast corner) (on the partition's views) | sign-off slack |
+| Flat setup / hold across the hierarchy, at sign-off's RC corners | >= 0 | slow +0.056 / +0.227 ns, fast +3.190 / +0.059 ns | `make flat-timing` |
+| Clock insertion delay, flat | <= 5.1 ns | `clk` 3.864 ns slow, 1.752 ns fast; `reg_clk` 0.679 / 0.297 ns | as above |
+| Clock skew, flat, every register and SRAM clock pin | <= 0.7 ns | `clk` 0.596 ns slow, 0.277 ns fast; `reg_clk` 0.047 / 0.028 ns | as above |
+| Clock trunk below Metal4 beyond pin access | 0 | 0 um at both levels (418 and 347 trunk nets, all with the trunk rule) | `make clock-trunk` |
+| Clock trunk double spacing on Metal4 and Metal5 beyond pin access | >= 0.42 um (the trunk rule's) | 0 segments under the rule at both levels; closest partition 0.440 um (Metal4 and Metal5), top 0.440 um (Metal4) and 0.420 um (Metal5) | `make clock-trunk` (`scripts/clock_trunk_spacing.py`) |
+| Clock slew at typical | <= 150 ps | partition 51.5 ps; top 55.0 ps | sign-off clocks |
+| Max transition, data | 1.2 ns (Liberty's where lower) | met at both levels; closest: top 1.125 ns (`u_peak_return`) | sign-off electrical |
+| Max capacitance | Liberty's | met at both levels; worst partition 44.02 fF (limit 64 fF) | as above |
+| Partition utilization, routed | 52% | 51.8% | `make utilization` |
+| Hold-buffer share of cell area | <= 10% | partition 4.92%, top 2.21% | `make hold-share hold-share-top` |
 | Channels between partitions | <= 40 um | 39.68 um | `make partition-channels` |
-| Routing overflow / DRC violations | 0 | 0 / 0 at both levels; the partition also with the kit's extra rules | flow; sign-off drc (`make signoff` and release runs) |
-| Antennas across the partition edge (strict deck, own check) | ratio <= 220 | PASS: worst 201.9 at Metal2, 0 nets over 220 | `make antenna-strict` |
-| Power, workload activity | reported | partition 44.4 mW, top 199.4 mW (with its four partitions) | sign-off power |
-| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.096%, VSS 0.080%; top VDD 0.137%, VSS 0.146%; both levels VDD 0.233%, VSS 0.226% | `make ir-drop` on the release runs |
+| Routing overflow / DRC violations | 0 | 0 / 0 at both levels; the partition also with the kit's extra rules | flow; sign-off drc |
+| The kit's main and extra rules along every macro's edges, memories' layout in (own check) | 0 markers | partition PASS (4 memories); top PASS (21 macros: 17 memories, 4 partitions) | `make macro-edges` |
+| Antennas across the partition edge (strict deck, own check) | ratio <= 220 | PASS: worst 202.4 at Metal4, 0 nets over 220 | `make antenna-strict` |
+| Power, workload activity | reported | partition 43.5 mW, top 195.8 mW (with its four partitions) | sign-off power |
+| Static IR drop, worst node | <= 1.5% per level, 3% per rail | partition VDD 0.095%, VSS 0.092%; top VDD 0.127%, VSS 0.138%; both levels VDD 0.222%, VSS 0.230% | `make ir-drop` |
 | Scan shift through every chain | pass | 19 chains pass (partition 1,098 to 1,099 flops, top 1,965, 1,964 and 73) | `make scan-shift-part scan-shift-top` |
 | Four-state reset simulation | pass | pass | `make reset-xsim reset-xsim-rtl` |
 | Register port under a reset of one side alone | pass | pass, 944 trials (run record "Register port under a reset of one side alone") | `make bridge-resets` in CI; sign-off faults |
 | Sustained throughput, recorded-pattern workload | <= 60,000 cycles per pattern | 39,564 (51.2% of masked pixels vote) | bench run `workload`; sign-off goal |
 | All pixels voting / strided worst case | reported | 57,363 / 19,924 cycles | bench runs `allvote`, `strided` |
 | LANES 2 and 3 against the model | pass | pass: 107,507 and about 74,000 cycles | `make lanes` |
-| Partition cells; the specification's estimate 17,000 | planned size 34,000 (locked limit); sign-off's bar 1.5 times that (51,000) at synthesis | 41,011 placed; 33,957 at synthesis, of which the size check counts 32,184 | sign-off size and placement |
-| Top's own cells; the specification's estimate 9,000 | planned size 18,000 (locked limit); sign-off's bar 1.5 times that (27,000) at synthesis | 27,806 placed; 21,819 at synthesis, of which the size check counts 19,977 | as above |
-| Block cells; the specification's estimate about 77,000 placed | reported | 191,850 placed (27,806 + 4 x 41,011), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit (twelfth build) | sign-off placement |
+| Partition cells; the specification's estimate 17,000 | planned size 34,000 (locked limit); sign-off's bar 1.5 times that (51,000) at synthesis | 40,959 placed; 33,957 at synthesis, of which the size check counts 32,184 | sign-off size and placement |
+| Top's own cells; the specification's estimate 9,000 | planned size 18,000 (locked limit); sign-off's bar 1.5 times that (27,000) at synthesis | 27,949 placed; 21,819 at synthesis, of which the size check counts 19,977 | as above |
+| Block cells; the specification's estimate about 77,000 placed | reported | 191,785 placed (27,949 + 4 x 40,959), 17 SRAMs apart; causes by unit in the plan, section Cell count by unit (twelfth build) | sign-off placement |
 | Die area (goal) | partition 2.5 mm2, top bounding box 16.63 mm2 (release 1.1's goals, under the locked 2.56 and 17.016) | partition 2.4986 mm2 (1,580.32 x 1,581.10 um); top box 16.627 mm2, the L 13.63 mm2 | sign-off goals |
 | RTL coverage, lines and branches | 90% | partition 99.8% and 99.0%; top 99.9% and 99.4% | sign-off coverage |
-| Mutants, the design's own bench | 85% all, 70% control | partition 93.3% (28 of 30) and 80% (16 of 20); top 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --release` |
+| Mutants, the design's own bench | 85% all, 70% control | partition 93.3% (28 of 30) and 80% (16 of 20); top 93.3% (28 of 30) and 90% (18 of 20) | `signoff run --release` (release 1.1.1) |
 
 ## Release 1.0
 
@@ -220,6 +233,9 @@ failed the four-state reset simulation of the partition's RTL (run records of th
 
 Weaknesses that stand:
 
+* The partition's banks 1 and 2 abut, and the memory's NWell and Metal2 reach that edge: the kit's NW.b and M2.b fail
+  along it (`make macro-edges` on the partition of 09ceedb: 4 and 1,034 markers), four times at the top. Sign-off's drc
+  takes the memories as black boxes and passed it. Release 1.1.1 mends it.
 * The diodes beside the partition's input gates lie a median 42.7 um from their gates in this layout (8 of 112 within
   5 um), since the rows near the input pins are 90% full, and the router joined some through Metal4. The strict deck
   passes on the release top (worst 201.9), but on the build's first top one partition input read 351.7 at Metal4. The
@@ -246,6 +262,55 @@ Weaknesses that stand:
   capture, the capture does not test the gates' enable logic (run record "Clean-checkout sign-off: twelfth build",
   section Scan capture).
 
+## Release 1.1.1
+
+Release 1.1.1 is commit REL_COMMIT. It has release 1.1's RTL, outline, pins and constraints, and mends its layout:
+
+1. The partition's banks 1 and 2 stand one row height (3.78 um) apart instead of abutting (`flow/hough_part/floorplan.tcl`,
+   commit c813c6a). The gap comes out of the 5.44 um that the channels, rounded down to whole rows, had left above bank 3,
+   so both channels keep 340.2 um; banks 2 and 3 move north by 3.78 um. `make check-floorplan` now asks for at least the
+   kit's NWell space between them (it had asked for them back to back) and fails on release 1.1's floorplan.
+2. `make macro-edges`, a new own check, in `make signoff`; CI runs `make macro-edges-fails`, which draws two banks
+   abutted as release 1.1 had them and must fail on NW.b and M2.b.
+3. The post-route repair routes a clock trunk again only where it lies over a cell that the repair added or resized, the
+   only cells the legalizer moves (commit 8b4d1b2). It had also done so over unmoved cells on a changed net: on the top
+   of the bank-gap build that was a reg_clk trunk over its own leaf buffer, which came back joining two leaf pins on
+   Metal2, and `flow/trunk_lift.tcl` stopped the build (FLW-0138). `flow/trunk_lift.tcl` now names the wire it finds off
+   its layers and writes the database before it stops.
+
+| Figure | Release 1.1 | Release 1.1.1 |
+|---|---|---|
+| `make macro-edges`, partition / top | FAIL, NW.b 4 and M2.b 1,034 markers (partition of 09ceedb; the top not run) | PASS / PASS |
+| Placed cells, partition / top / block | 41,011 / 27,806 / 191,850 | 40,959 / 27,949 / 191,785 |
+| Standard cell area, partition / top | 672,500 / 493,038 um2 | 670,305 / 494,411 um2 |
+| `signoff run --release`, partition / top | SIGNOFF PASS, 30 / 32 | SIGNOFF PASS, 30 / 32 |
+| Partition setup func / shift, hold | +0.046 / +5.218, +0.015 ns | +0.056 / +5.224, +0.067 ns |
+| Top setup func / shift, hold | +0.231 / +3.260, +0.054 ns | +0.307 / +2.427, +0.059 ns |
+| Flat slow setup, hold, insertion, skew | +0.046, +0.144, 3.889, 0.585 ns | +0.056, +0.227, 3.864, 0.596 ns |
+| Flat fast setup, hold, insertion, skew | +3.190, +0.015, 1.785, 0.301 ns | +3.190, +0.059, 1.752, 0.277 ns |
+| Power at the workload, partition / block | 44.36 / 199.4 mW | 43.48 / 195.8 mW |
+| Hold-buffer share, partition / top | 5.07% / 1.89% | 4.92% / 2.21% |
+| Strict antenna deck | PASS, worst 201.9 | PASS, worst 202.4 |
+| Scan capture, X bits in partition chain 0 | 44 | 33 |
+
+Weaknesses that stand:
+
+* The diodes beside the partition's input gates are placed as in release 1.1, not within a few um of their gates, and
+  the strict deck's result depends on how the top's wire reaches each pin (section Release 1.1). The change on the branch
+  `input-diodes-trial` was not taken up.
+* `flow/trunk_lift.tcl` still cannot take a trunk off Metal2 where the router joins two of its pins there among routed
+  nets: on the first top of the bank-gap build neither its pass on Metal4 and Metal5 alone nor a trial pass with the four
+  nets that had Metal4 wire around those pins taken up did, and a trial with 105 nets taken up had not finished one router iteration after 20 minutes and was stopped. The
+  repair no longer routes such a trunk again unless a cell under it moved; where one does, the build stops (FLW-0138).
+* `make macro-edges` judges 2 um to either side of each macro edge; the memories' interior stays a black box to both it
+  and sign-off, and latch-up distances that reach beyond the strip are not judged.
+* The thinnest hold at sign-off is +0.059 ns at the top; the partition's is +0.067 ns into an accumulator SRAM at the
+  fast corner, where the kit's SRAM view is at -55 C against -40 C for the cells.
+* The top's DRC at a release leaves out the kit's extra rules (over 10,000 cells); the partition passes them, and
+  `make macro-edges` runs them along the macros' edges at the top.
+* Static IR drop is solved at the workload's average power only.
+* The OpenROAD setup-repair crash and the 33 X bits of the partition's scan capture stand as in release 1.1.
+
 ## Building and checking
 
 The test command, which CI runs, is
@@ -258,12 +323,15 @@ one side alone (`make bridge-resets`; sign-off's faults check shows it failing o
 resets clear, `tests/faults/bridge_shared_reset.patch`), runs the partition bench at LANES 2 and 3, takes the partition through global
 placement with its constraint checks, checks the floorplan and scan settings and the tie nets' fanout (and that the check fails
 on a wrong setting and on an overloaded or port-bound tie net), synthesizes the top, runs `signoff run --early` on both
-levels, and runs the four-state reset simulation of the partition's RTL inside the top's netlist (`make reset-xsim-rtl`). It ends with a line `N passed, M failed`.
+levels, runs the four-state reset simulation of the partition's RTL inside the top's netlist (`make reset-xsim-rtl`), and
+shows `make macro-edges` failing on two banks drawn abutted (`make macro-edges-fails`). It ends with a line `N passed, M
+failed`.
 
 `make signoff` rebuilds both levels to GDS, runs the whole `signoff run` on the partition and then on the top, and runs the
 project's own checks on the final databases: flat timing (`make flat-timing`), scan shift (`make scan-shift-part
-scan-shift-top`), clock trunk (`make clock-trunk`), the strict antenna deck (`make antenna-strict`), utilization, hold share,
-channels and the four-state reset simulation (`make checks`). It runs outside CI. From a clean checkout at `-j 3` with
+scan-shift-top`), clock trunk (`make clock-trunk`), the strict antenna deck (`make antenna-strict`), the kit's rules
+along the macros' edges (`make macro-edges`), utilization, hold share, channels and the four-state reset simulation (`make
+checks`). It runs outside CI. From a clean checkout at `-j 3` with
 `NUM_CORES=6` it took 329 minutes in the ninth build, most of it in the partition's DRC deck; on the machine of the
 thirteenth build the partition reached its views in 45 minutes, the top its routed database in 42 more, and the
 partition's whole sign-off run took 110 minutes. `-o TARGET` on the command line does not reach the recursive `make` that
