@@ -11,7 +11,7 @@ times, and the block holds 17 SRAMs. The background-flattening block of
 the chip fills the north-east notch of the outline and feeds the pixel
 stream across the vertical edge of the notch.
 
-These notes describe release 1.1.1 (commit REL_COMMIT), the signed-off
+These notes describe release 1.1.1 (commit 5cad32d), the signed-off
 release. Its layout is that of the bank-gap build (run "Bank gap"). It
 replaces release 1.1 (commit 6dcc6ef), whose partition layout breaks the
 kit's NW.b and M2.b where accumulator banks 1 and 2 abut, four times in

@@ -17,7 +17,7 @@ its cells and the clock trunk.
 
 ## Status
 
-Release 1.1.1 (commit REL_COMMIT) is the signed-off release. It replaces release 1.1, whose partition layout breaks two of
+Release 1.1.1 (commit 5cad32d) is the signed-off release. It replaces release 1.1, whose partition layout breaks two of
 the kit's rules that sign-off does not judge: accumulator banks 1 and 2 abut there, and the memory's NWell reaches that
 edge and its Metal2 comes to 0.03 um of it, so NW.b (NWell space, 0.62 um) and M2.b (Metal2 space, 0.21 um) fail along
 the shared edge, in each of the four partitions of the top. Release 1.1's GDS should not be used. Release 1.1.1 stands
@@ -264,7 +264,7 @@ Weaknesses that stand:
 
 ## Release 1.1.1
 
-Release 1.1.1 is commit REL_COMMIT. It has release 1.1's RTL, outline, pins and constraints, and mends its layout:
+Release 1.1.1 is commit 5cad32d. It has release 1.1's RTL, outline, pins and constraints, and mends its layout:
 
 1. The partition's banks 1 and 2 stand one row height (3.78 um) apart instead of abutting (`flow/hough_part/floorplan.tcl`,
    commit c813c6a). The gap comes out of the 5.44 um that the channels, rounded down to whole rows, had left above bank 3,
