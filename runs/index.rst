@@ -476,6 +476,28 @@ Overflow is global routing's; DRC is the detailed router's count.
      - 0
      - 494,411
      - `bank-gap`_
+   * - 42
+     - hough_part
+     - d9444a5 (release 1.1.1's layout)
+     - fourteenth clean-checkout build, routed, in one ``make -j 3 signoff NUM_CORES=6`` (156 min, passed); every database equal to run 39's; whole run SIGNOFF PASS, 29 checks with the kit's extra DRC rules; release run SIGNOFF PASS, 30 checks
+     - +0.056
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 670,305
+     - `clean-checkout-fourteenth`_
+   * - 43
+     - ebsd_hough
+     - d9444a5 (release 1.1.1's layout)
+     - fourteenth clean-checkout build, routed, in the same ``make signoff``; every database equal to run 41's; whole run SIGNOFF PASS, 31 checks; every own check passed; release run SIGNOFF PASS, 32 checks
+     - +0.307
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 494,411
+     - `clean-checkout-fourteenth`_
 
 .. _partition-first-route: partition-first-route.rst
 .. _partition-first-placement: partition-first-placement.rst
@@ -505,3 +527,4 @@ Overflow is global routing's; DRC is the detailed router's count.
 .. _clean-checkout-twelfth: clean-checkout-twelfth.rst
 .. _clean-checkout-thirteenth: clean-checkout-thirteenth.rst
 .. _bank-gap: bank-gap.rst
+.. _clean-checkout-fourteenth: clean-checkout-fourteenth.rst
