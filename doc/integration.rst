@@ -12,19 +12,17 @@ the chip fills the north-east notch of the outline and feeds the pixel
 stream across the vertical edge of the notch.
 
 These notes describe release 1.1.1 (commit 5cad32d), the signed-off
-release. Its layout is that of the bank-gap build (run "Bank gap"). It
-replaces release 1.1 (commit 6dcc6ef), whose partition layout breaks the
+release. It is signed off by the run "Clean-checkout sign-off: fourteenth
+build": ``make signoff`` from a clean checkout, in one command, gave
+SIGNOFF PASS in the whole sign-off runs of both levels (29 checks for the
+partition, with the kit's extra DRC rules, and 31 for the top), and every
+check of the project's own passed; the release runs on the same build
+gave SIGNOFF PASS as well (30 and 32 checks). Each figure below is of
+that run unless it names another. Release 1.1 (commit 6dcc6ef) has the same
+RTL, outline, pins and constraints, but its partition layout breaks the
 kit's NW.b and M2.b where accumulator banks 1 and 2 abut, four times in
-the top's GDS; release 1.1's GDS should not be used. Release 1.1.1 has
-release 1.1's RTL, outline, pins and constraints, so the sections below
-hold for both but where they give a figure. Each figure names the run
-that produced it; figures of release 1.1's thirteenth clean-checkout
-build (run "Clean-checkout sign-off: thirteenth build") and of the twelfth
-(commit 0d4ad7b) are named as such. In the bank-gap build both levels gave
-SIGNOFF PASS in their whole sign-off runs (29 checks for the partition,
-with the kit's extra DRC rules, and 31 for the top) and in their release
-runs (30 and 32), and every check of the project's own passed.
-What is seen
+the top's GDS; its GDS should not be used (Releases, section Release
+1.1.1). What is seen
 at the ports and registers is specified in Interface, and the structure
 in Plan.
 
@@ -35,8 +33,7 @@ The outline of release 1.1 was set at its RTL freeze from the routed
 trial partition (Plan, section Area recovery, Outline), and is smaller
 than that of release 1.0. Coordinates are in um from the lower left
 corner of the bounding box. They are the die area and the notch's
-blockage of the routed top in the run "Clean-checkout sign-off:
-thirteenth build", the same as in the twelfth.
+blockage of the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -97,14 +94,11 @@ is on Metal3. No pin lies on the south, east or north edge or on the
 notch floor.
 
 The tables below are written by ``scripts/pin_table.py``, which reads the
-pins from a database, and are kept in ``doc/pin_table.inc``. They were
-read from the routed database (``6_final.odb``) of the run
-"Clean-checkout sign-off: thirteenth build", and the file is the same,
-byte for byte, as those read from the routed databases of the runs
-"Clean-checkout sign-off: twelfth build" and "tenth build". The pins are
-placed by ``flow/ebsd_hough/pins.tcl`` before global placement and do not move
-after it, and the placed database (``3_place.odb``) of the same build
-gives the same tables. They are written again with::
+pins from a database, and are kept in ``doc/pin_table.inc``. Read from
+the routed database (``6_final.odb``), it gives the committed file byte
+for byte. The pins are placed by ``flow/ebsd_hough/pins.tcl`` before
+global placement and do not move after it. The tables are written again
+with::
 
     openroad -python -no_init -exit scripts/pin_table.py \
       build/ebsd_hough/results/ihp-sg13g2/ebsd_hough/base/6_final.odb doc/pin_table.inc
@@ -126,16 +120,16 @@ Clocks
      - Run
    * - ``clk``
      - 8.5 ns (117.6 MHz)
-     - 3.889 ns
-     - 1.785 ns
-     - 0.585 / 0.301 ns
-     - "Clean-checkout sign-off: thirteenth build"
+     - 3.864 ns
+     - 1.752 ns
+     - 0.596 / 0.277 ns
+     - "Clean-checkout sign-off: fourteenth build"
    * - ``reg_clk``
      - 33.333 ns (30 MHz)
-     - 0.745 ns
-     - 0.325 ns
-     - 0.047 / 0.023 ns
-     - "Clean-checkout sign-off: thirteenth build"
+     - 0.679 ns
+     - 0.297 ns
+     - 0.047 / 0.028 ns
+     - "Clean-checkout sign-off: fourteenth build"
 
 Insertion delay is the latest clock arrival, counted from the clock pin of
 the block, at any register or SRAM clock pin of the hierarchy. Skew is the
@@ -144,28 +138,25 @@ flat-timing``) on the extracted netlists of the top and the four
 partitions, with propagated clocks, the end-of-life derates and the
 capacitance of sign-off's RC corners (1.12 at slow, 0.88 at fast). The
 specification's limits are 5.1 ns of insertion delay and
-0.7 ns of skew. The ``clk`` arrivals at slow in the thirteenth build run
-from 3.304 ns at ``u_sobel/fetch_x[0]`` to 3.889 ns at
-``u_part2/u_peak_out/entry[15]``.
+0.7 ns of skew. The ``clk`` arrivals at slow run from 3.268 ns at
+``u_sobel/out_y[3]`` to 3.864 ns at ``u_part2/u_peak_out/entry[153]``.
 
 The ``clk`` trunk runs from the west edge along the corridor to the clock
 pin of each partition, and each partition builds a tree from its pin. The
-timing views of the partition give 1.47 to 1.76 ns from that pin to its
-registers at slow, 0.96 to 1.15 ns at typical and 0.69 to 0.82 ns at fast,
+timing views of the partition give 1.48 to 1.76 ns from that pin to its
+registers at slow, 0.96 to 1.15 ns at typical and 0.68 to 0.80 ns at fast,
 without derate, over rising and falling edges (the notes at the head of
-the partition's Liberty models, written by ``make handoff`` in the run
-"Clean-checkout sign-off: thirteenth build"). ``reg_clk`` has a small tree at
-the west end only.
+the partition's Liberty models, written by ``make handoff``). ``reg_clk``
+has a small tree at the west end only.
 
 The port budgets count from the mean clock arrival at the registers of the
 top, not from the clock pin (section Port timing). The chip's tree must
 therefore clock the registers that drive and receive the ports of the block
 at that mean arrival, treating each clock pin of the block as a sink with
 that internal delay. Over the port registers of the top the mean ``clk``
-arrival is 3.152 ns at slow, 2.046 ns at typical and 1.433 ns at fast, and
-the mean ``reg_clk`` arrival 0.661, 0.422 and 0.287 ns (sign-off's port
-skew check in the release run of the top, run "Clean-checkout sign-off:
-thirteenth build"). The two clocks need no relation between their trees,
+arrival is 3.123 ns at slow, 2.029 ns at typical and 1.423 ns at fast, and
+the mean ``reg_clk`` arrival 0.600, 0.384 and 0.261 ns (sign-off's port
+skew check in the whole run of the top). The two clocks need no relation between their trees,
 because the block synchronizes each crossing between them.
 
 Port timing
@@ -235,12 +226,11 @@ output more heavily. These values are those of the SDC
 ``signoff/ebsd_hough.toml`` and its limits file. In shift mode both clocks
 run at 40 ns, and the stream and register ports keep their delays in ns.
 
-The thinnest port path is the ``band_tready`` input into ``u_regs``, with
-+0.231 ns of setup at slow (whole sign-off run of the top, run
-"Clean-checkout sign-off: thirteenth build"). The post-route repair puts a
-delay cell on any ``clk`` output port of the top with less than 0.2 ns of
-hold (20 ports in that run), and flat hold over the whole block is then
-+0.015 ns at fast (same run).
+The thinnest port path is the ``band_tready`` input into ``u_band_out``,
+with +0.307 ns of setup at slow (whole sign-off run of the top). The
+post-route repair puts a delay cell on any ``clk`` output port of the top
+with less than 0.2 ns of hold (16 ports), and flat hold over the whole
+block is then +0.059 ns at fast.
 
 Resets and start-up
 -------------------
@@ -296,8 +286,8 @@ and results leave in the order of the patterns.
      - Run
    * - recorded patterns, 51.2% of masked pixels voting
      - 39,564
-     - bench run ``workload`` and sign-off's goal in the release run of
-       the top, run "Clean-checkout sign-off: thirteenth build"
+     - bench run ``workload`` and sign-off's goal in the whole run of
+       the top
    * - every masked pixel voting
      - 57,363
      - bench run ``allvote`` in the same run
@@ -358,21 +348,20 @@ to the pins of the block is not included and adds to these figures.
      - VSS
      - Run
    * - partition
-     - 1.15 mV, 0.096%
-     - 0.96 mV, 0.080%
-     - release run of the partition, "Clean-checkout sign-off:
-       thirteenth build"
+     - 1.14 mV, 0.095%
+     - 1.10 mV, 0.092%
+     - whole run of the partition
    * - top
-     - 1.65 mV, 0.137%
-     - 1.75 mV, 0.146%
-     - release run of the top, as above
+     - 1.53 mV, 0.127%
+     - 1.65 mV, 0.138%
+     - whole run of the top
    * - both levels added
-     - 0.233%
-     - 0.226%
+     - 0.222%
+     - 0.230%
      - as above
 
-In the same runs, sign-off gives 199.5 mW for the top at the workload,
-with each partition counted at the 44.4 mW of its own run.
+In the same runs, sign-off gives 195.8 mW for the top at the workload,
+with each partition counted at the 43.48 mW of its own run.
 
 Routing over the block
 ----------------------
@@ -418,12 +407,10 @@ chain ends on the first stage of a synchronizer.
      - the ``reg_clk`` side of the register bridge
      - 73
 
-The lengths are those of the run "Clean-checkout sign-off: thirteenth
-build". The chains are stitched on the placed flip-flops in each build,
-and ``make scan-shift-part scan-shift-top`` shifted through all 19 on the
-final netlists of that run. The chain list with the scan pins is in
-Hand-off reports: power, IR drop, clock trunk and scan chains (section
-Scan chains), of the same run.
+The chains are stitched on the placed flip-flops in each build, and
+``make scan-shift-part scan-shift-top`` shifted through all 19 on the
+final netlists. The chain list with the scan pins is in Hand-off reports:
+power, IR drop, clock trunk and scan chains (section Scan chains).
 
 The test sequence is:
 
@@ -488,40 +475,37 @@ The following were not checked, or rest on an estimate:
   fast_1p32V_m40C corner. Hold at fast on paths through an SRAM is
   therefore not checked with the SRAMs at -40 C. The thinnest of these
   paths is also the thinnest hold of the partition, +0.067 ns into the
-  SRAM of accumulator bank 3 at fast in its sign-off (run "Bank gap";
-  +0.015 ns into bank 1 in release 1.1).
+  SRAM of accumulator bank 3 at fast in its sign-off.
 * DRC beside the memories. Sign-off's deck run takes the kit's memories
   as black boxes, and at the top the partitions as well, so the kit's
   rules between a memory's own layers and what stands beside it are not
   judged there (``macro_edges`` in ``signoff/pending``, a gap of the
   tool). ``make macro-edges`` runs the kit's main and extra rules on strips
   6 um wide cut along every edge of every memory and partition, with the
-  memories' layout in. In the partition of release 1.1 it fails: banks 1
-  and 2 abut, and the memory's NWell and Metal2 reach that edge, which
-  breaks NW.b (4 markers) and M2.b (1,034 markers) along y = 787.3 um in
-  each partition, so four times at the top. The bank-gap build stands the
-  banks 3.78 um apart and passes at both levels (run record "Bank gap").
+  memories' layout in, and passes at both levels. In the partition of
+  release 1.1 it fails: banks 1 and 2 abut, and the memory's NWell and
+  Metal2 reach that edge, which breaks NW.b (4 markers) and M2.b (1,034
+  markers) along y = 787.3 um in each partition (run record "Bank gap").
+  It judges 2 um to either side of each edge; the memories' interior
+  stays a black box.
 * DRC of the top. It runs with the main rules of the kit only,
   because sign-off's release leaves the extra rules out above 10,000
   cells, and takes the partitions and the line buffer as black boxes. The
-  partition passes DRC with the extra rules in the run "Bank gap", as in
-  the thirteenth, twelfth, tenth and ninth builds; ``make macro-edges``
-  runs the main and extra rules along every macro's edges in the top's
-  GDS.
+  partition passes DRC with the extra rules; ``make macro-edges`` runs the
+  main and extra rules along every macro's edges in the top's GDS.
 * Antennas across the partition edge (``antenna_hierarchy`` in
   ``signoff/pending``, a fault of the tool). Sign-off's antenna check reads
   a partition pin's gate and diffusion area from the abstract, but not the
   partition's wire below it, and credits a diode joined on any layer.
-  ``make antenna-strict`` stands in for it on the merged GDS. In the run
-  "Bank gap" it passes: 2 gates on 1 net reported, from 200 to 220, worst
-  202.4 at Metal4, inside a partition; in the run "Clean-checkout sign-off:
-  thirteenth build" worst 201.9 at Metal2. On that build's first top, routed before the restart, it failed
-  at 351.7 on Metal4 at the input gate of a hold delay cell behind
-  ``u_part1``'s ``grp_data[21]``, whose diodes the legalizer had placed 66
-  and 72 um away in the full rows near the input pins; the twelfth build
-  failed in the same way at 235.4. So the result depends on how the
-  top's wire reaches each pin (run record of the thirteenth build, section
-  Strict antenna deck).
+  ``make antenna-strict`` stands in for it on the merged GDS. It passes:
+  2 gates on 1 net from 200 to 220, worst 202.4 at Metal4, inside a
+  partition, none over 220. The diodes of the partition's input gates lie
+  far from their gates (a median 37.5 um), so the result depends on how
+  the top's wire reaches each pin: the first top of the run
+  "Clean-checkout sign-off: thirteenth build" failed at 351.7 on Metal4 at
+  the input gate of a hold delay cell behind ``u_part1``'s
+  ``grp_data[21]``, whose diodes stood 66 and 72 um away (that run's
+  record, section Strict antenna deck).
 * Top timing. Sign-off timing of the top reads the partition's abstract
   views, and its figures are estimates. Flat timing reads the partitions'
   netlists and parasitics.
@@ -529,22 +513,26 @@ The following were not checked, or rest on an estimate:
   density in the grid is not judged. The drop is solved at the average
   power of the workload, so a pass in which one unit alone is busy (the
   filter pass of ``conv_engine``) is not solved on its own.
-* Flow's IR estimate. In the run "Clean-checkout sign-off: twelfth build"
-  the final report of the partition's flow prints a worst drop of 2.85% on
-  ``VSS`` (34.2 mV) and 1.81% on ``VDD`` (21.7 mV) at slow. That solve
-  uses the flow's default switching activity, which gives the partition
-  164 mW at slow against the 44.4 mW of sign-off at the workload. The
-  worst node of this estimate was not located. On the release 1.0 layout
-  the same estimate gave 4.24% at a node on a Metal1 rail midway between
-  two TopMetal1 straps, where sign-off's solve at the workload gave
-  0.02 mV (run "Clean-checkout sign-off: sixth build"). The project's
-  figures are sign-off's (table above).
-* Scan capture. In the scan shift simulation of the runs "Clean-checkout
-  sign-off: twelfth build" and "thirteenth build", 44 bits of partition
-  chain 0 read X after the capture pulse. The count depends on the pattern in the chains, and was
-  35 in the run "Clean-checkout sign-off: tenth build" and 0 in release
-  1.0.1 (run "Clean-checkout sign-off: ninth build"). The check passes,
-  since it only counts the captured bits. The X bits were traced on the
+* Flow's IR estimate. The final report of the partition's flow prints a
+  worst drop of 7.37% on ``VSS`` (88.4 mV) and 4.14% on ``VDD``
+  (49.7 mV) at slow, against the 1.5% that the level is given. That solve
+  uses the flow's default switching activity, with which the partition
+  draws 181 mW at slow, against the 43.48 mW of sign-off at typical on
+  the workload, and in which every clock net switches each cycle, behind
+  a clock gate too. Its picture (``final_ir_drop`` among the flow's
+  reports) puts the worst ``VSS`` drop at about (1,470 to 1,525, 550 to
+  570) um, near the east edge, among the clock tree behind the ``nms``
+  row store's clock gate (``u_nms/store_clk``): ten buffers of that tree
+  and two of the tree builder's load cells, all sg13g2_buf_16, stand
+  within 80 um there. Sign-off's solve at
+  the workload gives at most 1.10 mV in the whole partition. A pass that
+  holds that gate open every cycle (scan shift, in which the test enable
+  opens every gate, or a pass that writes the row store each cycle) was
+  not solved on its own; the project's figures are sign-off's (table
+  above).
+* Scan capture. In the scan shift simulation, 33 bits of partition chain
+  0 read X after the capture pulse. The count depends on the pattern in
+  the chains. The check passes, since it only counts the captured bits. The X bits were traced on the
   partition netlist of the run "Clean-checkout sign-off: tenth build".
   They are accumulator read-data registers
   (``g_bank[*].u_acc_bank/read_data``), which load the read port of their
